@@ -1,0 +1,98 @@
+{
+  "top": "agg_lane",
+  "files": [
+    "rtl/agg_pkg.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux_glitch_free.sv",
+    "rtl/clock_mux_test.sv",
+    "rtl/mem_sched_64x21.sv",
+    "rtl/mem_out_sched_256x32.sv",
+    "rtl/mem_dual_128x64.sv",
+    "rtl/agg_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "phy_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "newmarket_agg_tb",
+    "files": [
+      "rtl/newmarket_agg.sv",
+      "tb/newmarket_agg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload_hs",
+      "+test=workload_ls",
+      "+test=bypass_hs",
+      "+test=bypass_ls",
+      "+test=bypass_contention",
+      "+test=errors",
+      "+test=drift",
+      "+test=isp_stall",
+      "+test=lock_loss",
+      "+test=schedules",
+      "+test=resets",
+      "+test=rate_switch"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/agg_model.py",
+  "macros": [
+    "fakeram7_64x21",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/agg_lane/config.mk",
+    "sdc": [
+      "constraints/agg_lane_hs.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,70 @@
+{
+  "top": "newmarket_agg",
+  "files": [
+    "rtl/agg_pkg.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux_glitch_free.sv",
+    "rtl/clock_mux_test.sv",
+    "rtl/mem_sched_64x21.sv",
+    "rtl/mem_out_sched_256x32.sv",
+    "rtl/mem_dual_128x64.sv",
+    "rtl/agg_lane.sv",
+    "rtl/newmarket_agg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_a_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "core_b_clk", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "phy0_rx_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "phy1_rx_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "phy2_rx_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "phy3_rx_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "phy0_ref_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "phy1_ref_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "phy2_ref_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "phy3_ref_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false},
+    {"port": "phy0_rst_n", "active": "low", "sync": false},
+    {"port": "phy1_rst_n", "active": "low", "sync": false},
+    {"port": "phy2_rst_n", "active": "low", "sync": false},
+    {"port": "phy3_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "newmarket_agg_tb",
+    "files": ["tb/newmarket_agg_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload_hs",
+      "+test=workload_ls",
+      "+test=bypass_hs",
+      "+test=bypass_ls",
+      "+test=bypass_contention",
+      "+test=errors",
+      "+test=drift",
+      "+test=isp_stall",
+      "+test=lock_loss",
+      "+test=schedules",
+      "+test=resets",
+      "+test=rate_switch"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/agg_model.py",
+  "macros": ["fakeram7_64x21", "fakeram7_256x32", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/newmarket_agg/config.mk",
+    "sdc": ["constraints/newmarket_agg_hs.sdc"]
+  },
+  "goal": {"figure": "bench_min_throughput_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,43 @@
+# Newmarket-AGG top level: implementation settings for sign-off
+
+include = "signoff/newmarket_agg.limits.toml"
+design = "designs/newmarket_agg.json"
+patience = 3
+
+[files]
+synth = "build/flow/newmarket_agg/results/asap7/newmarket_agg/base/1_2_yosys.v"
+odb = "build/flow/newmarket_agg/results/asap7/newmarket_agg/base/6_final.odb"
+gds = "build/flow/newmarket_agg/results/asap7/newmarket_agg/base/6_final.gds"
+
+# Modes: HS is the main one
+[[mode]]
+name = "hs"
+sdc = ["constraints/newmarket_agg_hs.sdc"]
+
+[[mode]]
+name = "ls"
+sdc = ["constraints/newmarket_agg_ls.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/newmarket_agg_shift.sdc"]
+
+# SRAMs, with behavioural models that have the kit's pin names
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.sv"]
+
+# Scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
