@@ -36,7 +36,7 @@ Port                         Dir   Width  Clock        Function
 ``cfg_rdata``                out   32     cfg_clk      read data, valid while ``cfg_ack`` is 1
 ``core_a_clk``               in    1      clock        core clock source A (HS, 1.0 GHz)
 ``core_b_clk``               in    1      clock        core clock source B (LS, 500 MHz)
-``core_clk_sel``             in    1      static       0 selects ``core_a_clk``
+``core_clk_sel``             in    1      async        0 selects ``core_a_clk``; changes only in a rate switch
 ``core_rst_n``               in    1      async        core reset, active low
 ``scan_clk``                 in    1      clock        shift clock, 100 MHz
 ``scan_mode``                in    1      static       test mode
@@ -61,8 +61,9 @@ a line end, frame end, CRC error or a line that was never ended. An abort word
 has ``isp_keep = 00``, ``isp_error = 1``, data 0 and flags 0.
 
 ``isp_error`` is 1 on the last word of a slot that failed its CRC or lost an
-entry to overflow, on a half word flushed because a line was not ended, and on
-an abort word.
+entry to elastic-buffer overflow, on the first word of a stream that follows
+words dropped at a full staging FIFO, on a half word flushed because a line was
+not ended, and on an abort word.
 
 Bypass port
 -----------
@@ -92,16 +93,16 @@ Register map
 Hub registers
 ~~~~~~~~~~~~~
 
-============= ============== ==== ======= =================================================
-Address       Name           Type Reset   Fields
-============= ============== ==== ======= =================================================
-0x0000        HUB_ID         RO   4E4D4147 identification
-0x0004        HUB_CTRL       RW   0       ``[0]`` run: strobe lanes under the schedule
-0x0008        HUB_STATUS     RO   0       ``[0]`` active output table
-0x000C        SCHED_SWAP     WO   0       write ``[0] = 1`` to swap the output tables
-0x0010+4L     STAGE_DROPS_L  RO   0       staging drops of lane L (32 bits)
-0x0400+4k     OUT_SCHED_k    RW   --      entry k (0 to 255) of the inactive output table
-============= ============== ==== ======= =================================================
+============= ============== ==== ========== =================================================
+Address       Name           Type Reset      Fields
+============= ============== ==== ========== =================================================
+0x0000        HUB_ID         RO   4E4D4147   identification
+0x0004        HUB_CTRL       RW   0          ``[0]`` run: strobe lanes under the schedule
+0x0008        HUB_STATUS     RO   0          ``[0]`` active output table
+0x000C        SCHED_SWAP     WO   0          write ``[0] = 1`` to swap the output tables
+0x0010+4L     STAGE_DROPS_L  RO   0          staging drops of lane L (32 bits)
+0x0400+4k     OUT_SCHED_k    RW   --         entry k (0 to 255) of the inactive output table
+============= ============== ==== ========== =================================================
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -109,22 +110,22 @@ Lane registers
 Lane L (0 to 3) occupies ``0x1000 * (L + 1)`` to ``0x1000 * (L + 1) + 0xFFF``.
 Offsets within the lane window:
 
-============= ============== ==== ======= =================================================
-Offset        Name           Type Reset   Fields
-============= ============== ==== ======= =================================================
-0x000         LANE_CTRL      RW   0x600400 ``[0]`` sync enable, ``[14:8]`` low mark,
-                                          ``[22:16]`` high mark
-0x004         LANE_STATUS    RO   0       ``[0]`` lock, ``[1]`` in sync (SYNC state),
-                                          ``[2]`` rx_access_missed (sticky),
-                                          ``[3]`` rx side in reset
-0x008         LANE_CLEAR     WO   --      write ``[0] = 1`` to clear rx_access_missed
-0x100+4c      STREAM_MAP_c   RW   0       ``[7:0]`` stream ID of context c
-0x200+16c     LANE_WORDS_c   RO   0       lane words of context c
-0x204+16c     LANE_FRAMES_c  RO   0       lane frames of context c
-0x208+16c     LANE_CRCERR_c  RO   0       lane CRC errors of context c
-0x600+4c      LANE_DROPS_c   RO   0       EB drops of context c (rx side)
-0x800+4s      LANE_SCHED_s   RW   --      schedule entry of slot s (0 to 63), 21 bits (rx side)
-============= ============== ==== ======= =================================================
+============= ============== ==== ========== =================================================
+Offset        Name           Type Reset      Fields
+============= ============== ==== ========== =================================================
+0x000         LANE_CTRL      RW   0x600400   ``[0]`` sync enable, ``[14:8]`` low mark,
+                                             ``[22:16]`` high mark
+0x004         LANE_STATUS    RO   0          ``[0]`` lock, ``[1]`` in sync (SYNC state),
+                                             ``[2]`` rx_access_missed (sticky),
+                                             ``[3]`` rx side in reset
+0x008         LANE_CLEAR     WO   --         write ``[0] = 1`` to clear rx_access_missed
+0x100+4c      STREAM_MAP_c   RW   0          ``[7:0]`` stream ID of context c
+0x200+16c     LANE_WORDS_c   RO   0          lane words of context c
+0x204+16c     LANE_FRAMES_c  RO   0          lane frames of context c
+0x208+16c     LANE_CRCERR_c  RO   0          lane CRC errors of context c
+0x600+4c      LANE_DROPS_c   RO   0          EB drops of context c (rx side)
+0x800+4s      LANE_SCHED_s   RW   --         schedule entry of slot s (0 to 63), 21 bits (rx side)
+============= ============== ==== ========== =================================================
 
 ``c`` runs from 0 to ``CONTEXTS - 1``. LANE_DROPS and LANE_SCHED are reached
 through a handshake into the lane clock domain and take a few lane cycles.

@@ -14,12 +14,12 @@ resets, the physical plan and the budgets that follow from it.
 Levels and names
 ----------------
 
-============== ============ ================================ =============
-Level          Module       Instances                        Hardened
-============== ============ ================================ =============
-Top            newmarket_agg 1                               yes
-Lane partition agg_lane     ``u_lane0`` (west) to ``u_lane3`` once, placed 4 times
-============== ============ ================================ =============
+============== ============== ================================== ========================
+Level          Module         Instances                          Hardened
+============== ============== ================================== ========================
+Top            newmarket_agg  1                                  yes
+Lane partition agg_lane       ``u_lane0`` (west) to ``u_lane3``  once, placed 4 times
+============== ============== ================================== ========================
 
 The modes are ``hs`` (main), ``ls`` and ``shift``. One netlist and one layout
 serve all three. The number of stream contexts per lane is ``CONTEXTS`` in the
@@ -212,7 +212,9 @@ pointers, and the SRAM address is chosen by a small mux from registers.
 The low mark covers the longest read gap (5 core cycles, about one entry) and
 the write pointer's crossing (2 lane cycles and 3 core cycles, about 2
 entries), with one entry to spare. The high mark leaves 32 entries, about 160
-core cycles of writing, for recovery after an ISP stall.
+core cycles of writing, for recovery after the strobes were held (``HUB_CTRL.run``
+at 0, or a bypass load above the port's capacity). An ISP stall does not hold
+the strobes.
 
 Output schedule and multiplexer
 -------------------------------
@@ -248,7 +250,10 @@ come back at a fixed latency that is the same for every lane, with the stream
 ID that the lane's map gives.
 
 - Payload and abort entries go to the staging FIFO. If it is full, the entry
-  is dropped and counted in the lane's staging drop counter.
+  is dropped and counted in the lane's staging drop counter, and the lost bit
+  of that lane and context is set. The next entry of that lane and context
+  that is written to the FIFO carries the error bit and clears the lost bit,
+  so the ISP sees where words are missing.
 - Bypass entries go to the bypass path.
 
 An ISP stall therefore never stops the bypass port.
@@ -348,16 +353,18 @@ pipeline has drained.
 Clocks
 ------
 
-================ ============= ======== ======== ==============
-Clock (SDC name) Source port   HS       LS       Entry
-================ ============= ======== ======== ==============
-core_a           core_a_clk    1.0 ns   off      east edge
-core_b           core_b_clk    off      2.0 ns   east edge
-rx_clk0..3       phy0..3_rx_clk 2.5 ns  5.0 ns   south edge
-ref_clk0..3      phy0..3_ref_clk 2.5 ns 5.0 ns   south edge
-cfg_clk          cfg_clk       10 ns    10 ns    east edge
-scan_clk         scan_clk      10 ns (shift)     east edge
-================ ============= ======== ======== ==============
+================ ================ ======== ======== ==========
+Clock (SDC name) Source port      HS       LS       Entry
+================ ================ ======== ======== ==========
+core_a           core_a_clk       1.0 ns   off      east edge
+core_b           core_b_clk       off      2.0 ns   east edge
+rx_clk0..3       phy0..3_rx_clk   2.5 ns   5.0 ns   south edge
+ref_clk0..3      phy0..3_ref_clk  2.5 ns   5.0 ns   south edge
+cfg_clk          cfg_clk          10 ns    10 ns    east edge
+scan_clk         scan_clk         10 ns    10 ns    east edge
+================ ================ ======== ======== ==========
+
+``scan_clk`` runs only in the ``shift`` mode.
 
 All clocks are asynchronous to each other. At the partition the clocks are
 ``core_clk``, ``rx_clk``, ``ref_clk`` and ``scan_clk``.
@@ -402,8 +409,9 @@ Rate switch
    A live HS/LS switch follows this sequence. The PHYs drop lock, and the
    lanes move to ``ref_clk`` and write nothing. ``core_clk_sel`` changes. The
    PHYs change rate and lock again. The PHY must keep ``rx_clk`` running for at
-   least 8 cycles after lock falls, and both core sources must run while
-   ``core_clk_sel`` changes. Streams flow again within two superframes of lock.
+   least 8 cycles after lock falls, ``ref_clk`` must change its period without
+   a pulse shorter than the faster period's half, and both core sources must
+   run while ``core_clk_sel`` changes. Streams flow again within two superframes of lock.
 
 Resets
 ------
@@ -412,7 +420,7 @@ Resets
 Reset      Domain     Min. length Effect alone
 ========== ========== =========== =============================================
 core_rst_n core       40 ns       clears the top and every lane's core side
-cfg_rst_n  cfg        40 ns       clears the register port's cfg side
+cfg_rst_n  cfg        80 ns       clears the register port's cfg side
 phyN_rst_n lane N rx  40 ns       clears lane N's rx side
 ========== ========== =========== =============================================
 
@@ -421,9 +429,10 @@ its own domain. Every other register has a synchronous reset, because no
 ASAP7 scan flop has an asynchronous one. In ``shift`` mode the synchronized
 resets are held inactive.
 
-The minimum length is four cycles of the slowest clock the reset must clear
-(the lane clock in LS, 5 ns, and the core clock in LS, 2 ns), doubled for
-margin. The handshakes below hold each side in reset for as long as they need,
+The minimum length is four cycles of the slowest clock the reset must clear,
+doubled for margin: the lane clock in LS (5 ns) for ``phyN_rst_n``, the core
+clock in LS (2 ns) for ``core_rst_n`` (rounded up to 40 ns), and ``cfg_clk``
+(10 ns) for ``cfg_rst_n``. The handshakes below hold each side in reset for as long as they need,
 so the minimum does not have to cover them.
 
 Elastic buffer reset
