@@ -1,0 +1,69 @@
+// Register access in the lane clock domain
+
+module lane_rx_access
+  import agg_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    hold,
+
+  // Request from the core side, held until acknowledged
+  input  logic                    request,
+  input  logic                    request_sched,
+  input  logic                    request_write,
+  input  logic [5:0]              request_index,
+  input  logic [20:0]             request_wdata,
+  output logic                    ack,
+  output logic [31:0]             result,
+
+  // Schedule table
+  output logic                    sched_request,
+  output logic                    sched_write,
+  output logic [5:0]              sched_slot,
+  output logic [20:0]             sched_wdata,
+  input  logic                    sched_grant,
+  input  logic [20:0]             sched_rdata,
+
+  // Drop counters
+  output logic [CONTEXT_BITS-1:0] drop_select,
+  input  logic [31:0]             drop_value,
+  input  logic                    drop_busy
+);
+
+  logic request_seen;
+  logic waiting;
+  logic sched_read;
+
+  sync_bit u_request_sync (
+    .clk(clk),
+    .data_in(request),
+    .data_out(request_seen)
+  );
+
+  // Serve one request per handshake
+  assign waiting = request_seen && !ack && !sched_read;
+  assign sched_request = waiting && request_sched;
+  assign sched_write = request_write;
+  assign sched_slot = request_index;
+  assign sched_wdata = request_wdata;
+  assign drop_select = request_index[CONTEXT_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      sched_read <= 1'b0;
+      ack <= 1'b0;
+      result <= '0;
+    end else begin
+      sched_read <= sched_request && sched_grant;
+      if (sched_read) begin
+        ack <= 1'b1;
+        result <= {11'd0, sched_rdata};
+      end else if (waiting && !request_sched && !drop_busy) begin
+        ack <= 1'b1;
+        result <= drop_value;
+      end else if (!request_seen) begin
+        ack <= 1'b0;
+      end
+    end
+  end
+
+endmodule
