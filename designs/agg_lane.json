@@ -10,6 +10,15 @@
     "rtl/mem_sched_64x21.sv",
     "rtl/mem_out_sched_256x32.sv",
     "rtl/mem_dual_128x64.sv",
+    "rtl/lane_clocking.sv",
+    "rtl/lane_crc.sv",
+    "rtl/lane_front.sv",
+    "rtl/lane_pack.sv",
+    "rtl/lane_eb_write.sv",
+    "rtl/lane_eb_read.sv",
+    "rtl/lane_stats.sv",
+    "rtl/lane_rx_access.sv",
+    "rtl/lane_regs.sv",
     "rtl/agg_lane.sv"
   ],
   "inc": [],
@@ -50,6 +59,14 @@
   "bench": {
     "top": "newmarket_agg_tb",
     "files": [
+      "rtl/agg_clocking.sv",
+      "rtl/agg_reg_port.sv",
+      "rtl/agg_regs.sv",
+      "rtl/agg_out_sched.sv",
+      "rtl/agg_mux.sv",
+      "rtl/agg_stage.sv",
+      "rtl/agg_bypass.sv",
+      "rtl/agg_counters.sv",
       "rtl/newmarket_agg.sv",
       "tb/newmarket_agg_tb.sv"
     ],

@@ -10,37 +10,130 @@
     "rtl/mem_sched_64x21.sv",
     "rtl/mem_out_sched_256x32.sv",
     "rtl/mem_dual_128x64.sv",
+    "rtl/lane_clocking.sv",
+    "rtl/lane_crc.sv",
+    "rtl/lane_front.sv",
+    "rtl/lane_pack.sv",
+    "rtl/lane_eb_write.sv",
+    "rtl/lane_eb_read.sv",
+    "rtl/lane_stats.sv",
+    "rtl/lane_rx_access.sv",
+    "rtl/lane_regs.sv",
     "rtl/agg_lane.sv",
+    "rtl/agg_clocking.sv",
+    "rtl/agg_reg_port.sv",
+    "rtl/agg_regs.sv",
+    "rtl/agg_out_sched.sv",
+    "rtl/agg_mux.sv",
+    "rtl/agg_stage.sv",
+    "rtl/agg_bypass.sv",
+    "rtl/agg_counters.sv",
     "rtl/newmarket_agg.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_a_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "core_b_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "phy0_rx_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "phy1_rx_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "phy2_rx_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "phy3_rx_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "phy0_ref_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "phy1_ref_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "phy2_ref_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "phy3_ref_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_a_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "core_b_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "phy0_rx_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "phy1_rx_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "phy2_rx_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "phy3_rx_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "phy0_ref_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "phy1_ref_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "phy2_ref_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "phy3_ref_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "phy0_rst_n", "active": "low", "sync": false},
-    {"port": "phy1_rst_n", "active": "low", "sync": false},
-    {"port": "phy2_rst_n", "active": "low", "sync": false},
-    {"port": "phy3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "newmarket_agg_tb",
-    "files": ["tb/newmarket_agg_tb.sv"],
+    "files": [
+      "tb/newmarket_agg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload_hs",
@@ -59,12 +152,24 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/agg_model.py",
-  "macros": ["fakeram7_64x21", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x21",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/newmarket_agg/config.mk",
-    "sdc": ["constraints/newmarket_agg_hs.sdc"]
+    "sdc": [
+      "constraints/newmarket_agg_hs.sdc"
+    ]
   },
-  "goal": {"figure": "bench_min_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_min_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

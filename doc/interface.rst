@@ -127,8 +127,10 @@ Offset        Name           Type Reset      Fields
 0x800+4s      LANE_SCHED_s   RW   --         schedule entry of slot s (0 to 63), 21 bits (rx side)
 ============= ============== ==== ========== =================================================
 
-``c`` runs from 0 to ``CONTEXTS - 1``. LANE_DROPS and LANE_SCHED are reached
-through a handshake into the lane clock domain and take a few lane cycles.
+``c`` runs from 0 to ``CONTEXTS - 1``. LANE_DROPS reads and LANE_SCHED
+accesses are reached through a handshake into the lane clock domain and take
+about 17 core cycles in HS. A write to LANE_DROPS is ignored at once. While the
+lane's rx side is in reset, LANE_STATUS reads in-sync 0 and rx-in-reset 1.
 
 Stream counters
 ~~~~~~~~~~~~~~~

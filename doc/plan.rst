@@ -114,7 +114,10 @@ enable is cleared the lane goes to IDLE.
 Each good sync word in SYNC writes one idle entry to the elastic buffer.
 
 Lock or sync loss while a delivered slot is open (between its header and its
-trailer) closes the slot. For a normal slot an abort entry of its context is
+trailer) closes the slot. Clearing sync enable in mid-slot counts as lock
+loss. ``phy_lock`` passes two lane-clock flops, and the word sampled with lock
+low and every word after it are discarded. Loss in a trailer cycle lets the
+trailer complete first. For a normal slot an abort entry of its context is
 written. Every context's half word and the reserved half word are dropped. A
 reserved slot cut this way ends without a marker, since the bypass port has no
 status bit.
@@ -153,7 +156,8 @@ At most one entry is written per rx cycle.
 
 Overflow
    An entry that meets a full elastic buffer is dropped and counted in the
-   context's drop counter (rx domain). The context's lost bit is then set. The
+   context's drop counter (rx domain). The context's lost bit is then set. An
+   idle entry that meets a full buffer is dropped without a count. The
    next slot-end entry of that context that is written carries the error bit,
    and clears the lost bit. A cut slot is therefore marked at the ISP.
 
@@ -203,7 +207,8 @@ most one entry, a fixed number of cycles later.
 - Skip: an idle entry is never returned. A strobe that pops it returns
   nothing. When the fill is above the high mark (``LANE_CTRL.high_mark``,
   reset value 96), an idle entry at the head is dropped between strobes, so it
-  costs no strobe.
+  costs no strobe. This happens in a free cycle at least 3 cycles after the
+  last pop, so a lane strobed at every chance may skip none.
 
 The decision (fill compare, insert or pop, read-pointer update and SRAM
 address) takes one core cycle. The fill compare is precomputed from registered
@@ -318,13 +323,13 @@ Every lane has the same depth. The slot counter is cleared by the top's core
 reset and reads 0 in the first cycle after that reset ends.
 
 Start after reset
-   The glitch-free core mux is reset by ``core_rst_n``. Its enable takes two
-   edges of the selected source to pass its synchronizer, so the third source
-   edge after ``core_rst_n`` rises is the first one on ``core_clk``. The top's
-   core reset is released by a three-stage synchronizer on ``core_clk``, so it
-   is still applied at the third ``core_clk`` edge. The slot counter therefore
-   reads 0 between the third and fourth ``core_clk`` edges, and edge 1 of slot
-   0 is the fourth ``core_clk`` edge, the sixth edge of the selected source.
+   The glitch-free muxes load the selected input's enable while their reset
+   is low, so ``core_clk`` and each lane clock run during reset and the
+   synchronous resets act. The top's core reset is released by a three-stage
+   synchronizer on ``core_clk``, so it is still applied at the third
+   ``core_clk`` edge after ``core_rst_n`` rises. The slot counter therefore
+   reads 0 between the third and fourth edges, and edge 1 of slot 0 is the
+   fourth ``core_clk`` edge after ``core_rst_n`` rises.
 
 Lane 0's return path past the notch is about 370 um, about 200 ps of buffered
 wire, so it fits one channel register without a repeater stage.
@@ -335,9 +340,11 @@ Counters
 ================ ======== ========== ==========================================
 Counter          Domain   Width      Counts
 ================ ======== ========== ==========================================
-lane words       core     32         32-bit payload words popped, per context
+lane words       core     32         32-bit words of payload and bypass entries
+                                     popped, per context
 lane frames      core     32         entries with frame end popped, per context
-lane CRC errors  core     32         slot-end entries with error, per context
+lane CRC errors  core     32         slot-end entries with error (CRC or cut),
+                                     per context
 lane drops       rx       32         entries dropped at a full EB, per context
 staging drops    core     32         entries dropped at a full staging FIFO
 ISP words        core     32         32-bit words delivered, per lane and context
