@@ -23,8 +23,10 @@ Lane partition agg_lane       ``u_lane0`` (west) to ``u_lane3``  once, placed 4 
 
 The modes are ``hs`` (main), ``ls`` and ``shift``. One netlist and one layout
 serve all three. The number of stream contexts per lane is ``CONTEXTS`` in the
-package ``agg_pkg`` (planned 16, accepted 8 to 24). The partition is
-instantiated without a parameter override.
+package ``agg_pkg``. It was planned at 16 and may lie from 8 to 24, and it is
+set to 22, which brings the partition nearest its planned 23,000 cells (see
+the synthesis count in the run records). The partition is instantiated without
+a parameter override.
 
 Line format
 -----------

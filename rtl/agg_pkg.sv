@@ -3,7 +3,7 @@
 package agg_pkg;
 
   // Stream contexts per lane
-  localparam int CONTEXTS = 16;
+  localparam int CONTEXTS = 22;
   localparam int CONTEXT_BITS = 5;
 
   // Line format
