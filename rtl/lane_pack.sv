@@ -90,7 +90,7 @@ module lane_pack
   assign payload_step = slot_open && word_payload && !word_last && !loss;
   assign last_step = slot_open && word_last && !loss;
   assign trailer_step = slot_open && word_trailer;
-  assign cut = slot_open && loss && !word_trailer;
+  assign cut = slot_open && loss && !word_trailer && !slot_reserved;
 
   assign word_flags = word_first ? start_flags : 2'b00;
   assign crc_error = !crc_match;
