@@ -122,7 +122,7 @@ synchronizer in its own domain.
 Reset          Domain     Min. length   Clears
 ============== ========== ============= =========================================
 ``core_rst_n`` core       40 ns         the top and every lane's core side
-``cfg_rst_n``  cfg        40 ns         the register port's cfg side
+``cfg_rst_n``  cfg        80 ns         the register port's cfg side
 ``phyN_rst_n`` lane N rx  40 ns         lane N's rx side
 ============== ========== ============= =========================================
 
@@ -135,10 +135,10 @@ and ``LANE_DROPS_c`` complete at once with read data 0, the write dropped and
 ``LANE_STATUS.rx_access_missed`` set.
 
 At power-up, start ``cfg_clk``, the four ``phyN_ref_clk`` and the selected
-core source, set ``core_clk_sel``, assert all resets for at least 40 ns and
-release them. The third edge of the selected source after ``core_rst_n`` rises
-is the first edge on the core clock, and the output schedule starts at slot 0
-on the sixth.
+core source, set ``core_clk_sel``, and assert all resets for at least their
+minimum lengths before you release them. The core clock runs while
+``core_rst_n`` is low, and the output schedule takes the address of slot 0 at
+the fourth core clock edge after ``core_rst_n`` rises.
 
 Programming after reset
 -----------------------

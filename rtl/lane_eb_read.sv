@@ -96,8 +96,9 @@ module lane_eb_read
     .data_out(rx_ack_seen)
   );
 
-  // See a PHY reset while the lane clock is stopped
-  // The lane clock stops while phy_rst_n is low, so the rx side raises its request only when the reset ends.
+  // See a PHY reset at once
+  // The rx side raises its request only after its own reset synchronizer, so
+  // the core side also watches phy_rst_n and stops returning entries at once.
   sync_bit u_phy_reset_sync (
     .clk(clk),
     .data_in(phy_rst_n),
