@@ -1,0 +1,743 @@
+#!/usr/bin/env python3
+# Newmarket-AGG bench cases
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from line_format import self_test  # noqa: E402
+from lane_model import sched_fields  # noqa: E402
+from scenario import (  # noqa: E402
+    Scenario, LineFlags, entry_value, standard_schedule, sparse_schedule,
+    read_contexts, lane_sched, lane_ctrl, lane_status, lane_clear, lane_drops,
+    stream_map, lane_words, isp_words, stage_drops, out_sched,
+    HUB_ID, HUB_CTRL, HUB_STATUS, SCHED_SWAP, HUB_ID_VALUE, LANE_CTRL_RESET,
+    LANE_CTRL_MASK, READY_LOW, READY_HIGH, READY_RANDOM, READY_TOGGLE,
+    RESET_CFG, EXACT, EB_DROP, STAGE_DROP, HS_PS, LS_PS)
+
+ROOT = Path(__file__).resolve().parent.parent
+ALL_LANES = 0xF
+
+
+def header_offset(table, slot):
+    """Words from the sync word to the header of a slot."""
+    return 1 + sum(sched_fields(table[s])[0] + 2 for s in range(slot))
+
+
+def plain_table(rng, contexts, length=7, spare=True):
+    return [entry_value(length, rng.choice(contexts),
+                        spare=rng.getrandbits(6) if spare else 0)
+            for _ in range(64)]
+
+
+def traffic(scenario, lanes, frames, close_last=True, lead_in=True,
+            lead_out=True):
+    for lane in lanes:
+        stim = scenario.lanes[lane]
+        if lead_in:
+            stim.lead_in()
+        for number in range(frames):
+            stim.superframe(close=close_last and number == frames - 1)
+        if lead_out:
+            stim.lead_out()
+
+
+def finish(scenario, throughput=False):
+    scenario.phase("drain")
+    scenario.op("ready", READY_HIGH)
+    scenario.op("drain", 300)
+    scenario.phase("counters")
+    scenario.op("counters", ALL_LANES)
+    if throughput:
+        scenario.op("throughput")
+
+
+# Full four-lane load, every slot enabled
+def workload(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3)
+    tables = {}
+    for lane in range(4):
+        used = rng.sample(range(contexts - 1), 4)
+        if lane == 3:
+            used.append(contexts - 1)
+        tables[lane] = plain_table(rng, used)
+    sc.setup(standard_schedule(rng), tables)
+    sc.phase("traffic")
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 5)
+    sc.op("wait_word", 0, sc.lanes[0].frames[2]["sync"])
+    for lane in range(4):
+        sc.read(lane_status(lane), 0x3, 0xF)
+    sc.op("wait_hold", ALL_LANES)
+    for lane in range(4):
+        sc.read(lane_status(lane), 0x0, 0x3)
+    finish(sc, throughput=True)
+    return sc
+
+
+def bypass_table(rng, contexts, lane):
+    normal_a, normal_b, shared = rng.sample(range(contexts), 3)
+    table = [entry_value(1, normal_a, enable=0) for _ in range(64)]
+    for slot, length, context in ((2, 2, normal_a), (12, 3, normal_b),
+                                  (30, 1, normal_a), (58, 4, normal_b)):
+        table[slot] = entry_value(length, context)
+    for slot, length in ((5, 1), (6, 2), (7, 3), (20, 4), (33, 5), (50, 1)):
+        table[slot] = entry_value(length, normal_b, reserved=1)
+    # A reserved slot between two slots of the same context
+    table[44] = entry_value(1, shared)
+    table[45] = entry_value(1, shared, reserved=1)
+    table[46] = entry_value(1, shared)
+    return table, shared
+
+
+# Reserved slots on one lane at a time, sparse strobes for a clean latency
+def bypass(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=2, lines_per_frame=2)
+    tables = {}
+    shared = {}
+    for lane in range(4):
+        tables[lane], shared[lane] = bypass_table(rng, contexts, lane)
+    sc.setup(sparse_schedule(rng), tables)
+    for lane in range(4):
+        sc.lanes[lane].flags[shared[lane]] = LineFlags(rng, 2, 2, min_slots=2)
+    sc.op("latency", 1)
+    for lane in range(4):
+        sc.phase("lane %d" % lane)
+        sc.op("start", 1 << lane)
+        traffic(sc, [lane], 5)
+        sc.op("wait_hold", 1 << lane)
+        sc.op("drain", 200)
+    sc.op("latency", 0)
+    finish(sc)
+    return sc
+
+
+# Reserved slots on all lanes at once, above the port's capacity for a while
+def bypass_contention(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=2)
+    tables = {}
+    shared = {}
+    for lane in range(4):
+        used = rng.sample(range(contexts), 4)
+        table = []
+        for slot in range(64):
+            if 1 <= slot <= 24:
+                table.append(entry_value(7, used[0], reserved=1))
+            elif slot <= 40:
+                table.append(entry_value(7, rng.choice(used[:3])))
+            else:
+                table.append(entry_value(3, rng.choice(used[:3])))
+        table[50] = entry_value(1, used[1], reserved=1)
+        table[55] = entry_value(2, used[2], reserved=1)
+        table[44] = entry_value(1, used[3])
+        table[45] = entry_value(1, used[3], reserved=1)
+        table[46] = entry_value(1, used[3])
+        shared[lane] = used[3]
+        tables[lane] = table
+    sc.setup(standard_schedule(rng), tables)
+    for lane in range(4):
+        sc.lanes[lane].flags[shared[lane]] = LineFlags(rng, 2, 2, min_slots=2)
+    sc.phase("contention")
+    sc.op("safety_run", 0)
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 5)
+    sc.op("wait_hold", ALL_LANES)
+    sc.op("safety_run", 400)
+    finish(sc)
+    return sc
+
+
+# CRC and sync errors in 1-word and 255-word slots, odd and unended lines
+def errors(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3, unterminated=0.25)
+    tables = {}
+    for lane in range(4):
+        used = rng.sample(range(contexts - 1), 3) + [contexts - 1]
+        table = [entry_value(rng.randint(2, 7), rng.choice(used))
+                 for _ in range(64)]
+        for slot in (1, 2, 10, 11, 30, 41):
+            table[slot] = entry_value(1, rng.choice(used))
+        table[20] = entry_value(0, rng.choice(used))
+        for slot in (3, 40):
+            table[slot] = entry_value(255, rng.choice(used))
+        table[50] = entry_value(3, contexts)
+        table[51] = entry_value(4, used[0], enable=0)
+        tables[lane] = table
+    sc.setup(standard_schedule(rng), tables)
+    sc.phase("errors")
+    sc.op("start", ALL_LANES)
+    for lane in range(4):
+        stim = sc.lanes[lane]
+        normal = [s for s in range(4, 64) if s not in (20, 30, 40, 41, 50, 51)]
+        stim.lead_in()
+        stim.superframe()
+        stim.superframe(errors={1: "crc", 3: "crc", rng.choice(normal): "crc"},
+                        close=True)
+        stim.superframe(errors={30: "index"}, close=True)
+        stim.superframe()
+        stim.superframe(errors={0: "crc", 40: "crc"})
+        stim.superframe(close=True)
+        stim.superframe(sync_word=rng.getrandbits(31) << 1)
+        stim.superframe(close=True)
+        stim.superframe(errors={40: "index"}, close=True)
+        stim.superframe(errors={0: "crc"})
+        stim.superframe()
+        stim.superframe(errors={11: "crc", 41: "crc", 20: "crc"})
+        stim.superframe(close=True)
+        stim.lead_out()
+    sc.op("wait_hold", ALL_LANES)
+    finish(sc)
+    return sc
+
+
+# Lanes at +-300 ppm against the core
+def drift(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    sc.spread_phases = True
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3)
+    tables = {lane: plain_table(rng, rng.sample(range(contexts), 4))
+              for lane in range(4)}
+    sc.boot()
+    sc.op("lane_clock", 0x3, HS_PS, 300)
+    sc.op("lane_clock", 0xC, HS_PS, -300)
+    sc.setup(standard_schedule(rng), tables, boot=False)
+    sc.phase("drift")
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 9)
+    sc.op("wait_hold", ALL_LANES)
+    finish(sc, throughput=False)
+    return sc
+
+
+# ISP stalls, staging overflow and elastic-buffer overflow
+def isp_stall(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3)
+    tables = {}
+    for lane in range(4):
+        used = rng.sample(range(1, contexts), 4)
+        table = plain_table(rng, used[:3])
+        # Reserved slots have a context of their own
+        for slot in range(4, 64, 8):
+            table[slot] = entry_value(7, used[3], reserved=1)
+        tables[lane] = table
+    sc.setup(standard_schedule(rng), tables)
+
+    sc.phase("random")
+    sc.op("ready", READY_RANDOM, 230)
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 4)
+    sc.op("wait_hold", ALL_LANES)
+    sc.op("drain", 200)
+
+    sc.phase("toggle")
+    sc.op("ready", READY_TOGGLE)
+    sc.op("start", 0x3)
+    traffic(sc, range(2), 4)
+    sc.op("wait_hold", 0x3)
+    sc.op("drain", 200)
+
+    sc.phase("stall")
+    sc.op("ready", READY_HIGH)
+    for stim in sc.lanes:
+        stim.set_class(STAGE_DROP)
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 5)
+    sc.op("wait_word", 0, sc.lanes[0].frames[-4]["sync"])
+    sc.op("ready", READY_LOW)
+    sc.op("bypass_window", 1)
+    sc.op("wait_ns", 2500)
+    sc.op("bypass_window", 0)
+    sc.op("ready", READY_HIGH)
+    sc.op("burst", 256)
+    sc.op("wait_hold", ALL_LANES)
+    sc.op("drain", 300)
+
+    sc.phase("eb overflow")
+    for stim in sc.lanes:
+        stim.set_class(EB_DROP)
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 4)
+    sc.op("wait_word", 0, sc.lanes[0].frames[-3]["sync"] + 100)
+    sc.write(HUB_CTRL, 0)
+    sc.op("wait_ns", 1500)
+    sc.write(HUB_CTRL, 1)
+    sc.op("wait_hold", ALL_LANES)
+    for stim in sc.lanes:
+        stim.set_class(EXACT)
+    sc.op("drain", 400)
+    finish(sc)
+    return sc
+
+
+LOSS_OFFSETS = ("first", "second", "middle", "last", "trailer")
+
+
+# Lock loss in mid-slot at several offsets
+def lock_loss(name, mode, seed, contexts, reserved_loss=True):
+    sc = Scenario(name, seed, contexts, mode)
+    sc.spread_phases = True
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3)
+    tables = {}
+    for lane in range(4):
+        used = rng.sample(range(contexts), 5)
+        table = [entry_value(rng.randint(2, 7), rng.choice(used))
+                 for _ in range(64)]
+        for slot in rng.sample(range(5, 45), 2):
+            table[slot] = entry_value(rng.randint(3, 6), used[0], reserved=1)
+        tables[lane] = table
+    sc.setup(standard_schedule(rng), tables)
+    sc.phase("lock loss")
+    sc.op("start", ALL_LANES)
+    for lane in range(4):
+        stim = sc.lanes[lane]
+        table = tables[lane]
+        stim.lead_in()
+        losses = {}
+        offsets = list(LOSS_OFFSETS) + ["reserved" if reserved_loss else "middle"]
+        rng.shuffle(offsets)
+        for number, offset in zip((2, 4, 6, 8, 10, 12), offsets):
+            losses[number] = offset
+        for number in range(14):
+            frame = stim.superframe(close=number == 13)
+            offset = losses.get(number)
+            if offset is None:
+                continue
+            reserved = offset == "reserved"
+            slots = [s for s in range(5, 45)
+                     if sched_fields(table[s])[2] == reserved]
+            slot = rng.choice(slots)
+            length = sched_fields(table[slot])[0]
+            header = frame["headers"][slot]
+            at = {"first": header + 1, "second": header + 2,
+                  "middle": header + 1 + length // 2,
+                  "last": header + length, "trailer": header + length + 1,
+                  "reserved": header + 1 + length // 2}[offset]
+            stim.drop_lock(at, rng.randint(10, 40))
+        stim.lead_out()
+    sc.op("wait_hold", ALL_LANES)
+    finish(sc)
+    return sc
+
+
+# Lane and output schedules, registers
+def schedules(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3)
+    sc.boot()
+    register_checks(sc, contexts)
+    tables = {}
+    used = {}
+    for lane in range(4):
+        used[lane] = rng.sample(range(contexts), 5)
+        table = plain_table(rng, used[lane][:4])
+        if lane == 2:
+            for slot in range(50, 64):
+                table[slot] = entry_value(7, used[lane][0], enable=0)
+        if lane == 1:
+            table[20] = entry_value(7, used[lane][0])
+        tables[lane] = table
+    schedule = standard_schedule(rng)
+    sc.setup(schedule, tables, boot=False)
+    for lane in range(4):
+        sc.map_streams(lane, used[lane])
+    # Lanes 0 and 3 wait for 60 entries at each slot boundary
+    for lane in (0, 3):
+        sc.sync_enable(lane, 1, marks=(60, 96))
+
+    sc.phase("lane sched")
+    sc.op("first_mark")
+    sc.op("start", ALL_LANES)
+    changes = {
+        0: (1, 10, entry_value(7, used[0][4])),
+        1: (1, 20, entry_value(7, used[1][4], reserved=1)),
+        3: (2, 40, entry_value(7, used[3][4])),
+    }
+    for lane in (0, 1, 3):
+        stim = sc.lanes[lane]
+        stim.lead_in()
+        when, slot, value = changes[lane]
+        for number in range(6):
+            if number == when + (0 if lane == 3 else 1):
+                stim.tx_table[slot] = value
+            stim.superframe(close=number == 5)
+        stim.lead_out()
+    stim = sc.lanes[2]
+    stim.lead_in()
+    for number in range(3):
+        stim.superframe(close=number == 2)
+    pause = stim.here()
+    stim.filler(800, 1)
+    resume = stim.here()
+    new_lengths = {slot: rng.randint(1, 5) for slot in range(1, 9)}
+    for slot, length in new_lengths.items():
+        stim.tx_table[slot] = entry_value(length, used[2][slot % 4])
+    for number in range(3):
+        stim.superframe(close=number == 2)
+    stim.lead_out()
+
+    # Live context and reserved changes, after and ahead of the prefetch
+    base = {lane: sc.lanes[lane].frames for lane in range(4)}
+    for lane in (0, 1):
+        when, slot, value = changes[lane]
+        frames = base[lane]
+        issue = frames[when]["headers"][slot] + 1
+        deadline = frames[when + 1]["headers"][slot - 1] - 4
+        sc.op("wait_word", lane, issue)
+        sc.write(lane_sched(lane, slot), value)
+        sc.lane_event(lane, ("sched", slot, value), (issue, deadline))
+        sc.op("before", lane, deadline)
+        sc.read(lane_sched(lane, slot), value, 0x1FFFFF)
+    when, slot, value = changes[3]
+    frames = base[3]
+    issue = frames[when]["headers"][20]
+    deadline = frames[when]["headers"][slot - 1] - 4
+    sc.op("wait_word", 3, issue)
+    sc.write(lane_sched(3, slot), value)
+    sc.lane_event(3, ("sched", slot, value), (issue, deadline))
+    sc.op("before", 3, deadline)
+    sc.op("first_gap", 0, 1, 200)
+    sc.op("first_gap", 3, 1, 200)
+    for lane in (0, 1, 3):
+        for slot in rng.sample(range(41, 64), 2):
+            sc.read(lane_sched(lane, slot), tables[lane][slot], 0x1FFFFF)
+
+    # Length change with sync disabled
+    frames = base[2]
+    issue = frames[2]["headers"][52]
+    deadline = frames[2]["headers"][62]
+    sc.op("wait_word", 2, issue)
+    sc.sync_enable(2, 0, (issue, deadline))
+    sc.op("before", 2, deadline)
+    sc.op("wait_word", 2, pause + 10)
+    for slot in new_lengths:
+        value = stim.tx_table[slot]
+        sc.write(lane_sched(2, slot), value)
+        sc.lane_event(2, ("sched", slot, value), (pause + 10, resume - 20))
+    sc.sync_enable(2, 1, (pause + 10, resume - 20))
+    sc.op("before", 2, resume - 20)
+    sc.op("wait_hold", ALL_LANES)
+    sc.op("drain", 200)
+
+    # Rewrite the idle table, swap under traffic, then write straight away
+    sc.phase("out sched")
+    rewrite = standard_schedule(rng, (2, 0, 3, 1))
+    sc.out_schedule(rewrite)
+    sc.read(out_sched(7), rewrite[7])
+    for lane, low_mark in ((0, 4), (1, 60), (2, 60), (3, 4)):
+        sc.sync_enable(lane, 1, marks=(low_mark, 96))
+    sc.op("first_mark")
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 9)
+    sc.op("wait_word", 0, sc.lanes[0].frames[-7]["sync"])
+    sc.op("first_gap", 1, 0, 200)
+    sc.op("first_gap", 2, 3, 200)
+    sc.read(HUB_STATUS, 1, 1)
+    sc.op("swap", 0)
+    zeros = [rng.getrandbits(32) & ~4 for _ in range(64)]
+    for slot, value in enumerate(zeros):
+        sc.write(out_sched(slot), value)
+    sc.read(HUB_STATUS, 0, 1)
+    sc.read(out_sched(5), zeros[5])
+    sc.read(out_sched(100), schedule[100])
+    # Lane schedule accesses compete with the prefetch under traffic
+    for _ in range(10):
+        for lane in range(4):
+            slot = rng.randrange(64)
+            value = sc.lanes[lane].table[slot]
+            if rng.random() < 0.4:
+                sc.write(lane_sched(lane, slot), value)
+            sc.read(lane_sched(lane, slot), value, 0x1FFFFF)
+    sc.op("wait_hold", ALL_LANES)
+    finish(sc)
+    return sc
+
+
+def register_checks(sc, contexts):
+    rng = sc.rng
+    sc.phase("registers")
+    # Reset values
+    sc.read(HUB_ID, HUB_ID_VALUE)
+    sc.read(HUB_CTRL, 0, 1)
+    sc.read(HUB_STATUS, 0, 1)
+    for lane in range(4):
+        sc.read(stage_drops(lane), 0)
+        sc.read(lane_ctrl(lane), LANE_CTRL_RESET, LANE_CTRL_MASK)
+        sc.read(lane_status(lane), 0, 0xF)
+        sc.read(stream_map(lane, rng.randrange(contexts)), 0, 0xFF)
+        context = rng.randrange(contexts)
+        for offset in (0, 4, 8):
+            sc.read(lane_words(lane, context) + offset, 0)
+        sc.read(lane_drops(lane, rng.randrange(contexts)), 0)
+        sc.read(isp_words(lane, context), 0)
+        sc.read(isp_words(lane, context) + 4, 0)
+    # Byte offset bits are ignored
+    sc.read(HUB_ID + 3, HUB_ID_VALUE)
+    # Read-only registers ignore writes
+    sc.write(HUB_ID, 0)
+    sc.read(HUB_ID, HUB_ID_VALUE)
+    sc.write(HUB_STATUS, 1)
+    sc.read(HUB_STATUS, 0, 1)
+    sc.write(stage_drops(1), 0x1234)
+    sc.read(stage_drops(1), 0)
+    sc.write(lane_status(2), 0xF)
+    sc.read(lane_status(2), 0, 0xF)
+    sc.write(lane_words(3, 1), 77)
+    sc.read(lane_words(3, 1), 0)
+    sc.write(lane_drops(0, 2), 55)
+    sc.read(lane_drops(0, 2), 0)
+    sc.write(isp_words(1, 3), 99)
+    sc.read(isp_words(1, 3), 0)
+    # Read-write registers
+    sc.write(HUB_CTRL, 1)
+    sc.read(HUB_CTRL, 1, 1)
+    sc.write(HUB_CTRL, 0)
+    sc.read(HUB_CTRL, 0, 1)
+    sc.write(lane_ctrl(1), 0x307F00)
+    sc.read(lane_ctrl(1), 0x307F00, LANE_CTRL_MASK)
+    sc.write(lane_ctrl(1), LANE_CTRL_RESET)
+    sc.write(stream_map(3, contexts - 1) + 2, 0xA5)
+    sc.read(stream_map(3, contexts - 1), 0xA5, 0xFF)
+    sc.write(stream_map(3, contexts - 1), 0)
+    value = rng.getrandbits(21)
+    sc.write(lane_sched(0, 63), value)
+    sc.read(lane_sched(0, 63), value, 0x1FFFFF)
+    value = rng.getrandbits(32)
+    sc.write(out_sched(255), value)
+    sc.read(out_sched(255), value)
+    sc.write(out_sched(0), ~value)
+    sc.read(out_sched(0), ~value & 0xFFFFFFFF)
+    sc.read(out_sched(255), value)
+    # Write-only registers are acknowledged
+    sc.write(lane_clear(0), 1)
+    sc.access_only(lane_clear(0))
+    sc.access_only(SCHED_SWAP)
+    # Unmapped addresses read 0 and ignore writes
+    unmapped = [0x0020, 0x03FC, 0x0800, 0x0FFC, 0x5000, 0x7FFC,
+                0x8000 + 8 * contexts, 0x8000 + 0x400 * 4, 0xFFFC]
+    for lane in (0, 3):
+        base = 0x1000 * (lane + 1)
+        unmapped += [base + 0x00C, base + 0x100 + 4 * contexts,
+                     base + 0x20C, base + 0x200 + 16 * contexts,
+                     base + 0x600 + 4 * contexts, base + 0x900, base + 0xFFC]
+    for address in unmapped:
+        sc.write(address, 0xFFFFFFFF)
+        sc.read(address, 0)
+    sc.read(HUB_CTRL, 0, 1)
+    sc.read(HUB_ID, HUB_ID_VALUE)
+
+
+# Each reset alone in mid-traffic, the rx-side access rule, all resets at once
+def resets(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    sc.spread_phases = True
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=1, lines_per_frame=3)
+    tables = {}
+    used = {}
+    for lane in range(4):
+        used[lane] = rng.sample(range(contexts), 4)
+        table = plain_table(rng, used[lane], length=3)
+        for slot in range(48, 64):
+            table[slot] = entry_value(3, used[lane][0], enable=0)
+        tables[lane] = table
+    schedule = standard_schedule(rng)
+    sc.setup(schedule, tables)
+    sc.phase("resets")
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 24)
+    frames = [sc.lanes[lane].frames for lane in range(4)]
+
+    sc.phase("cfg reset")
+    sc.op("wait_word", 0, frames[0][2]["headers"][20])
+    sc.op("pulse", RESET_CFG, 80, HUB_CTRL, 1)
+    for delay in (17, 43):
+        context = used[1][0]
+        sc.op("cut_access", delay, stream_map(1, context),
+              sc.stream_ids[1][context])
+        sc.read(stream_map(1, context), sc.stream_ids[1][context], 0xFF)
+
+    for lane in range(4):
+        sc.phase("phy%d reset" % lane)
+        frame = frames[lane][3 + 2 * lane]
+        at = frame["headers"][rng.randint(5, 40)] + 2
+        sc.op("wait_word", lane, at)
+        context = used[lane][1]
+        sc.op("pulse", 4 << lane, 40, stream_map(lane, context),
+              sc.stream_ids[lane][context])
+        stim = sc.lanes[lane]
+        stim.events.append((at, at + 2, ("reset", True)))
+        stim.events.append((at + 16, at + 60, ("reset", False)))
+        stim.cuts.append((at - 128, at + 60))
+
+    sc.phase("core reset")
+    restart(sc, frames, 11, 16, used, held=True)
+    sc.phase("all resets")
+    restart(sc, frames, 17, 22, used, held=False)
+    sc.op("wait_hold", ALL_LANES)
+    sc.op("drain", 300)
+
+    sc.phase("rx access")
+    sc.op("assert", 0x3C)
+    for lane in range(4):
+        context = used[lane][2]
+        sc.lane_event(lane, ("reset", True))
+        sc.read(lane_status(lane), 0x8, 0xA)
+        sc.read(lane_sched(lane, 5), 0)
+        sc.read(lane_status(lane), 0xC, 0xC)
+        sc.write(lane_sched(lane, 5), tables[lane][5] ^ 0x1F00FF)
+        sc.read(lane_drops(lane, context), 0)
+        sc.read(stream_map(lane, context), sc.stream_ids[lane][context], 0xFF)
+    sc.op("release", 0x3C)
+    sc.op("wait_ns", 300)
+    for lane in range(4):
+        sc.lane_event(lane, ("reset", False))
+        sc.read(lane_status(lane), 0x4, 0xC)
+        sc.read(lane_sched(lane, 5), tables[lane][5], 0x1FFFFF)
+        sc.write(lane_clear(lane), 1)
+        sc.read(lane_status(lane), 0, 0xC)
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 3)
+    sc.op("wait_hold", ALL_LANES)
+    finish(sc)
+    return sc
+
+
+def restart(sc, frames, number, resume, used, held):
+    """Core reset in the disabled slots of superframe `number`, then the
+    register program again, with sync enabled before superframe `resume`."""
+    at = {lane: frames[lane][number]["headers"][50] for lane in range(4)}
+    if held:
+        context = used[0][0]
+        sc.op("wait_word", 0, at[0])
+        sc.op("core_reset", 40, stream_map(0, context),
+              sc.stream_ids[0][context])
+        sc.read(stream_map(0, context), sc.stream_ids[0][context], 0xFF)
+        sc.read(HUB_STATUS, 0, 1)
+    else:
+        sc.op("wait_word", 0, at[0])
+        sc.op("pulse", 0x3F, 80, HUB_ID, HUB_ID_VALUE)
+    for lane in range(4):
+        stim = sc.lanes[lane]
+        stim.events.append((at[lane] - 2, at[lane] + 10, ("enable", 0)))
+        stim.cuts.append((at[lane] - 128, at[lane] + 10))
+        if not held:
+            stim.events.append((at[lane] - 2, at[lane] + 2, ("reset", True)))
+            stim.events.append((at[lane] + 16, at[lane] + 60, ("reset", False)))
+    for lane in range(4):
+        sc.map_streams(lane, used[lane])
+    sc.op("swap", 1)
+    sc.write(HUB_CTRL, 1)
+    target = {lane: frames[lane][resume]["sync"] for lane in range(4)}
+    sc.op("before", 0, target[0] - 200)
+    sc.op("wait_word", 0, target[0] - 200)
+    for lane in range(4):
+        sc.sync_enable(lane, 1, (target[lane] - 202, target[lane] - 10))
+    for lane in range(4):
+        sc.op("before", lane, target[lane] - 10)
+
+
+# Live HS/LS switches under traffic
+def rate_switch(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    sc.spread_phases = True
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=2, lines_per_frame=1)
+    tables = {}
+    for lane in range(4):
+        used = rng.sample(range(contexts), 4)
+        table = [entry_value(rng.randint(1, 3), rng.choice(used[:3]))
+                 for _ in range(64)]
+        table[rng.randrange(1, 60)] = entry_value(2, used[3], reserved=1)
+        tables[lane] = table
+    sc.setup(standard_schedule(rng), tables)
+    ls = False
+    for switch in range(11):
+        sc.phase("%s %d" % ("ls" if ls else "hs", switch))
+        sc.op("start", ALL_LANES)
+        for lane in range(4):
+            stim = sc.lanes[lane]
+            table = tables[lane]
+            stim.lead_in()
+            for number in range(2):
+                stim.superframe()
+            slots = [s for s in range(2, 62)
+                     if sched_fields(table[s])[0] >= 2
+                     and not sched_fields(table[s])[2]]
+            slot = rng.choice(slots)
+            stop = header_offset(table, slot) + 2
+            stim.superframe(stop=stop)
+            stim.filler(12, 0)
+            stim.end()
+        sc.op("wait_hold", ALL_LANES)
+        sc.op("drain", 300)
+        if switch == 10:
+            break
+        ls = not ls
+        sc.op("core_sel", 1 if ls else 0)
+        sc.op("lane_clock", ALL_LANES, LS_PS if ls else HS_PS, 0)
+    finish(sc)
+    return sc
+
+
+RUNS = {
+    "workload_hs": (workload, "hs", 11),
+    "workload_ls": (workload, "ls", 12),
+    "bypass_hs": (bypass, "hs", 21),
+    "bypass_ls": (bypass, "ls", 22),
+    "bypass_contention": (bypass_contention, "hs", 23),
+    "errors": (errors, "hs", 31),
+    "drift": (drift, "hs", 41),
+    "isp_stall": (isp_stall, "hs", 51),
+    "lock_loss": (lock_loss, "hs", 61),
+    "schedules": (schedules, "hs", 71),
+    "resets": (resets, "hs", 81),
+    "rate_switch": (rate_switch, "hs", 91),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the bench cases")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--run", action="append", choices=sorted(RUNS))
+    args = parser.parse_args()
+    self_test()
+    contexts = read_contexts(ROOT)
+    names = args.run or list(RUNS)
+    print("CONTEXTS = %d" % contexts)
+    for name in names:
+        builder, mode, seed = RUNS[name]
+        scenario = builder(name, mode, seed, contexts)
+        command = "python3 model/agg_model.py --run %s" % name
+        summary = scenario.write_case(args.out, command)
+        print("%-18s %s  words %s  ops %4d  entries %5d  payload words %6d  "
+              "bypass words %5d  aborts %3d  idle %4d"
+              % (name, mode, summary["words"], summary["ops"],
+                 summary["entries"], summary["payload_words"],
+                 summary["bypass_words"], summary["aborts"], summary["idle"]))
+        for lane in summary["lanes"]:
+            contexts_text = " ".join(
+                "c%d:%d/%d/%d" % (context, *totals)
+                for context, totals in sorted(lane["contexts"].items()))
+            syncs = sum(1 for _, state in lane["states"] if state == "SYNC")
+            print("    lane %d  entries %5d  bypass %4d  sync %2d  "
+                  "words/frames/crc %s" % (lane["lane"], lane["entries"],
+                                           lane["bypass"], syncs, contexts_text))
+
+
+if __name__ == "__main__":
+    main()
