@@ -1,6 +1,6 @@
 # Lane partition: implementation settings for sign-off
 
-include = "signoff/agg_lane.limits.toml"
+include = ["signoff/agg_lane.limits.toml", "signoff/agg_lane.budgets.toml"]
 design = "designs/agg_lane.json"
 patience = 2
 

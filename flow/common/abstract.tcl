@@ -1,0 +1,37 @@
+# Partition views for the top
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "abstract.tcl: $name is not set"
+  }
+  return $::env($name)
+}
+
+# Load one corner
+#
+# Each view is written in a session with one corner, because with several
+# loaded every view takes the slow clock-to-output.
+set corner [setting ABSTRACT_CORNER]
+set mode [setting ABSTRACT_MODE]
+set lib_file [setting ABSTRACT_LIB]
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db [setting ABSTRACT_ODB]
+
+# Leave the clock ports undriven, see the constraints
+set ::view_without_clock_drivers 1
+read_sdc [setting ABSTRACT_SDC]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing model
+puts "abstract: $mode at the $corner corner to $lib_file"
+file mkdir [file dirname $lib_file]
+write_timing_model -library_name agg_lane_${mode}_$corner $lib_file
+
+# Write the abstract
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
+  puts "abstract: LEF to $::env(ABSTRACT_LEF)"
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+}

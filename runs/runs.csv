@@ -1,0 +1,7 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2
+agg_lane_place_1,synth,,,,,,3104
+agg_lane_place_1,place_hs,-97.4,-97.4,29.2,,,3244
+agg_lane_place_1,place_ls,-97.4,-97.4,29.2,,,3244
+agg_lane_place_2,synth,,,,,,3737
+agg_lane_place_2,place_hs,74.7,0.0,27.3,,,4006
+agg_lane_place_2,place_ls,444.9,0.0,27.3,,,4006
