@@ -136,4 +136,5 @@ clean-agg_lane:
 # Own checks and continuous integration
 
 include tests/rules.mk
+-include scripts/rules.mk
 include ci.mk
