@@ -36,18 +36,18 @@ ci-lane-function:
 .PHONY: ci-lane-place
 ci-lane-place:
 	@echo "ci: agg_lane through global placement"
-	@{ $(MAKE) --no-print-directory place-agg_lane && \
+	@{ $(MAKE) --no-print-directory -j1 place-agg_lane && \
 	  echo "ci: early sign-off of the placed agg_lane" && \
 	  signoff run signoff/agg_lane.toml --early $(LANE_GP_ODB) -j 2 --out $(CI_OUT)/lane_early && \
-	  $(MAKE) --no-print-directory check-floorplan-agg_lane CHECK_ODB=$(LANE_GP_ODB) && \
-	  $(MAKE) --no-print-directory selftest-floorplan CHECK_ODB=$(LANE_GP_ODB); \
+	  $(MAKE) --no-print-directory -j1 check-floorplan-agg_lane CHECK_ODB=$(LANE_GP_ODB) && \
+	  $(MAKE) --no-print-directory -j1 selftest-floorplan CHECK_ODB=$(LANE_GP_ODB); \
 	} > $(CI_OUT)/$@.log 2>&1 && touch $(CI_OUT)/$@.pass; tail -3 $(CI_OUT)/$@.log
 
 # Top synthesis and its early sign-off on the netlist
 .PHONY: ci-top-early
 ci-top-early:
 	@echo "ci: newmarket_agg synthesis and early sign-off"
-	@{ $(MAKE) --no-print-directory synth-newmarket_agg && \
+	@{ $(MAKE) --no-print-directory -j1 synth-newmarket_agg && \
 	  signoff run signoff/newmarket_agg.toml --early $(TOP_SYNTH_NETLIST) -j 2 --out $(CI_OUT)/top_early; \
 	} > $(CI_OUT)/$@.log 2>&1 && touch $(CI_OUT)/$@.pass; tail -3 $(CI_OUT)/$@.log
 

@@ -155,7 +155,8 @@
   "macros": [
     "fakeram7_64x21",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "agg_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -5,3 +5,6 @@ agg_lane_place_1,place_ls,-97.4,-97.4,29.2,,,3244
 agg_lane_place_2,synth,,,,,,3737
 agg_lane_place_2,place_hs,74.7,0.0,27.3,,,4006
 agg_lane_place_2,place_ls,444.9,0.0,27.3,,,4006
+newmarket_agg_place,synth,,,,,,3624
+newmarket_agg_place,place_hs,2.9,0.0,48.5,0,,4356
+newmarket_agg_place,place_ls,377.5,0.0,48.5,0,,4356

@@ -67,6 +67,88 @@ def area_of(block, master):
     return microns(block, master.getWidth()) * microns(block, master.getHeight())
 
 
+def clock_root(net):
+    """The net at the top of a clock tree: climb through buffers, inverters and clock gates."""
+    seen = 0
+    while net is not None and seen < 64:
+        seen += 1
+        if net.getBTerms():
+            return net.getName()
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            return net.getName()
+        inst = drivers[0].getInst()
+        name = inst.getMaster().getName()
+        if not name.startswith(("BUF", "INV", "CKINV", "HB", "ICG")):
+            return net.getName()
+        inputs = [term for term in inst.getITerms()
+                  if term.isInputSignal() and term.getMTerm().getName() in ("A", "CLK")]
+        net = inputs[0].getNet() if inputs else None
+    return net.getName() if net is not None else ""
+
+
+def next_in_chain(net):
+    """The scan flop whose SI the net reaches through buffers, inverters or a lockup latch."""
+    frontier, latch, visited = [net], False, set()
+    for _ in range(12):
+        found, following = None, []
+        for current in frontier:
+            if current is None or current.getId() in visited:
+                continue
+            visited.add(current.getId())
+            for term in current.getITerms():
+                if not term.isInputSignal():
+                    continue
+                inst = term.getInst()
+                pin = term.getMTerm().getName()
+                if pin == "SI":
+                    found = found or inst
+                elif pin in ("A", "D") and inst.getMaster().getName().startswith(("BUF", "HB", "INV", "DLL", "DHL")):
+                    if inst.getMaster().getName().startswith(("DLL", "DHL")):
+                        latch = True
+                    following += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+        if found is not None:
+            return found, latch
+        frontier = following
+    return None
+
+
+def port_reached(net):
+    """The output ports that the net reaches through buffers or inverters."""
+    frontier, visited, ports = [net], set(), set()
+    for _ in range(12):
+        following = []
+        for current in frontier:
+            if current is None or current.getId() in visited:
+                continue
+            visited.add(current.getId())
+            ports |= {bterm.getName() for bterm in current.getBTerms()}
+            for term in current.getITerms():
+                if term.isInputSignal() and term.getInst().getMaster().getName().startswith(("BUF", "HB", "INV")):
+                    following += [out.getNet() for out in term.getInst().getITerms() if out.isOutputSignal()]
+        frontier = following
+    return ports
+
+
+def trace_chain(bterm):
+    """Follow a chain from its scan input port: (flops, clock trees, lockup latch passed, end port)."""
+    net = bterm.getNet()
+    length, roots, latched, seen = 0, set(), False, set()
+    while net is not None:
+        step = next_in_chain(net)
+        if step is None or step[0].getId() in seen:
+            return length, roots, latched, port_reached(net)
+        inst, through_latch = step
+        seen.add(inst.getId())
+        latched = latched or through_latch
+        length += 1
+        clock = inst.findITerm("CLK")
+        roots.add(clock_root(clock.getNet()) if clock else "")
+        out = inst.findITerm("QN") or inst.findITerm("Q")
+        net = out.getNet() if out else None
+    return length, roots, latched, set()
+
+
 def main(argv):
     if len(argv) < 3:
         print("usage: check_floorplan.py LEVEL ODB CONFIG [stitched]")
@@ -120,6 +202,8 @@ def main(argv):
     check(max_layer == target["max_layer"], f"MAX_ROUTING_LAYER {max_layer} is {target['max_layer']}")
     limit = int(target["max_layer"][1:])
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 layer = box.getTechLayer().getName()
@@ -197,37 +281,24 @@ def main(argv):
     if stitched:
         chains = 0
         mixed = []
+        broken = []
         for index in range(40):
             bterm = block.findBTerm(f"scan_in[{index}]")
             if bterm is None:
                 break
-            net = bterm.getNet()
-            length, clocks = 0, set()
-            while net is not None:
-                nxt = None
-                for iterm in net.getITerms():
-                    if iterm.getMTerm().getName() == "SI":
-                        inst = iterm.getInst()
-                        length += 1
-                        clock = inst.findITerm("CLK").getNet()
-                        clocks.add(clock.getName() if clock else "")
-                        out = inst.findITerm("QN") or inst.findITerm("Q")
-                        nxt = out.getNet() if out else None
-                        break
-                    if iterm.getInst().getMaster().getName().startswith(("BUF", "INV", "DLL", "DHL")) and iterm.isInputSignal():
-                        out = [term for term in iterm.getInst().getITerms() if term.isOutputSignal()]
-                        nxt = out[0].getNet() if out else None
-                ends = [term.getName() for term in net.getBTerms() if term.getName().startswith("scan_out")]
-                if ends or nxt is None or length > 100000:
-                    break
-                net = nxt
-            if len(clocks) > 1:
+            length, roots, latched, end = trace_chain(bterm)
+            if length == 0:
+                continue
+            if f"scan_out[{index}]" not in end:
+                broken.append(index)
+            chains += 1
+            if len(roots) > 1 and not latched:
                 mixed.append(index)
-            if length:
-                chains += 1
-                print(f"chain {index}: {length} flops on {len(clocks)} clock net(s)")
+            print(f"chain {index}: {length} flops on clock tree(s) {', '.join(sorted(roots))}"
+                  + (" through a lockup latch" if latched else "") + f", ends at {', '.join(sorted(end)) or 'no port'}")
         check(chains >= target["chains"], f"{chains} scan chains stitched, {target['chains']} wanted")
-        check(not mixed, f"no chain changes clock tree ({len(mixed)} do)")
+        check(not mixed, f"no chain changes clock tree without a lockup latch ({len(mixed)} do)")
+        check(not broken, f"every chain ends at its own scan output ({len(broken)} do not)")
 
     print(f"floorplan check: {len(failures)} failed", flush=True)
     return 1 if failures else 0

@@ -31,9 +31,87 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.sv"]
 
+# The output schedule SRAM of the top, which the top-level bench needs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 # Scan chains are stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Crossings between the lane and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_write.write_gray", "u_eb_read.read_gray"]
+reason = "elastic buffer pointers, Gray coded, into two-flop synchronizers on the reading side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_read.core_request", "u_eb_read.core_ack", "u_eb_write.rx_request", "u_eb_write.rx_ack"]
+reason = "elastic buffer reset handshake: each side holds its request and acknowledge until the other side has seen them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.rx_request", "u_rx_access.ack"]
+reason = "register access handshake into the lane domain: request and acknowledge are held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.sync_enable", "u_front.in_sync"]
+reason = "sync enable into the lane, and the SYNC state back to LANE_STATUS, both level signals"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.addr", "u_regs.wdata", "u_regs.rx_request_write"]
+to = ["u_sched.u_macro", "u_rx_access.result", "u_rx_access.ack", "u_rx_access.sched_read"]
+reason = "schedule and drop counter access fields, held by the register handshake and taken only once the request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_access.result"]
+to = ["u_regs.reg_rdata"]
+reason = "access result, held until the core side sees the acknowledge"
+
+# PHY lock and reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_lock"]
+to = ["u_regs.u_lock_sync.stages", "u_front.u_lock_sync.stages"]
+reason = "PHY lock into LANE_STATUS, asynchronous to the core clock, and into the rx logic, whose clock is still ref_clk when lock rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n"]
+to = ["u_eb_read.u_phy_reset_sync.stages"]
+reason = "the rx reset as the core side sees it, so that the core side stops returning entries at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n"]
+to = ["u_clocking.u_rx_reset_sync.stages", "u_clocking.u_lane_clk_mux.g_stage[*].u_enable0", "u_clocking.u_lane_clk_mux.g_stage[*].u_enable1"]
+reason = "the rx reset asserts at once and is released by the lane's reset synchronizer; the glitch-free mux loads its enables while it is low"
+
+# Glitch-free lane clock mux
+[[crossing]]
+scheme = "reset"
+from = ["phy_lock"]
+to = ["u_clocking.u_lane_clk_mux.g_stage[*].u_enable0", "u_clocking.u_lane_clk_mux.g_stage[*].u_enable1"]
+reason = "the select reaches the enable flops of the other input: while phy_rst_n is low it picks which enable the mux loads, and after that it enters the first stage beside the other input's enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_lane_clk_mux.g_stage[1].u_enable0", "u_clocking.u_lane_clk_mux.g_stage[1].u_enable1"]
+to = ["u_clocking.u_lane_clk_mux.g_stage[0].u_enable0", "u_clocking.u_lane_clk_mux.g_stage[0].u_enable1"]
+gated_by = ["phy_lock"]
+reason = "each input's enable is synchronized in its own clock and taken only once the other input is off"
+
+# Scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last flop of each chain drives scan_out, which the top samples only in shift mode, when every register shifts on scan_clk"

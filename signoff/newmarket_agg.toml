@@ -1,8 +1,13 @@
 # Newmarket-AGG top level: implementation settings for sign-off
 
-include = "signoff/newmarket_agg.limits.toml"
+include = ["signoff/newmarket_agg.limits.toml", "signoff/newmarket_agg.budgets.toml"]
 design = "designs/newmarket_agg.json"
 patience = 3
+
+# The partition's views; a CI run without them judges the top alone
+[vars]
+lane_views = "build/flow/agg_lane/views"
+lane_gds = "build/flow/agg_lane/results/asap7/agg_lane/base/6_final.gds"
 
 [files]
 synth = "build/flow/newmarket_agg/results/asap7/newmarket_agg/base/1_2_yosys.v"
@@ -34,6 +39,13 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.sv"]
+
+# The lane partition, hardened once and placed four times
+[[macro]]
+name = "agg_lane"
+lef = "$lane_views/agg_lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$lane_views/agg_lane_hs_slow.lib", typical = "$lane_views/agg_lane_hs_typical.lib", fast = "$lane_views/agg_lane_hs_fast.lib" }
 
 # Scan chains are stitched after synthesis
 [[inserted]]

@@ -1,0 +1,217 @@
+# Newmarket-AGG top constraints
+
+if {![info exists mode] || $mode ni {hs ls shift}} {
+  error "newmarket_agg constraints: set mode to hs, ls or shift before sourcing"
+}
+
+set lanes {0 1 2 3}
+set lane_period [expr {$mode eq "ls" ? 5000 : 2500}]
+set core_mux_out [get_pins u_clocking.u_core_clk_mux.u_or/Y]
+
+# Core clock sources
+create_clock -name core_a -period 1000 [get_ports core_a_clk]
+create_clock -name core_b -period 2000 [get_ports core_b_clk]
+
+# Lane clocks
+foreach lane $lanes {
+  create_clock -name rx_clk$lane -period $lane_period [get_ports phy${lane}_rx_clk]
+  create_clock -name ref_clk$lane -period $lane_period [get_ports phy${lane}_ref_clk]
+}
+
+# Register port and scan clocks
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# Uncertainty
+foreach clock [all_clocks] {
+  set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period]}] $clock
+  set_clock_uncertainty -hold 8 $clock
+}
+
+# Mode selection
+switch $mode {
+  hs {
+    # HS runs the core on core_a without scan
+    set_case_analysis 0 [get_ports {core_clk_sel scan_mode scan_en}]
+  }
+  ls {
+    # LS runs the core on core_b without scan
+    set_case_analysis 1 [get_ports core_clk_sel]
+    # LS has no scan either
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  }
+  shift {
+    # Shift puts every register on scan_clk with the chains enabled
+    set_case_analysis 1 [get_ports {scan_mode scan_en}]
+  }
+}
+
+# The select reaches the glitch-free mux only through its enable
+# synchronizers, which case analysis does not pass. Stop the deselected
+# source at the mux output so that the core tree carries one clock.
+switch $mode {
+  hs { set_sense -type clock -stop_propagation -clocks [get_clocks core_b] $core_mux_out }
+  ls { set_sense -type clock -stop_propagation -clocks [get_clocks core_a] $core_mux_out }
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The output schedule and staging SRAMs have only a typical view
+foreach macro {fakeram7_256x32 fakeregfile_128x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# Port budgets count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+
+# Port clocks by mode. In shift every register runs on scan_clk.
+switch $mode {
+  hs { set core_clock core_a; set register_clock cfg_clk }
+  ls { set core_clock core_b; set register_clock cfg_clk }
+  shift { set core_clock scan_clk; set register_clock scan_clk }
+}
+set core_period [get_property [get_clocks $core_clock] period]
+
+# PHY data and lock
+foreach lane $lanes {
+  set outside [at_mean_arrival rx_clk$lane]
+  set ports [get_ports [list phy${lane}_data* phy${lane}_lock]]
+  set_input_delay {*}$outside -max [expr {0.40 * $lane_period}] $ports
+  set_input_delay {*}$outside -min 0 $ports
+}
+
+# ISP stream
+set outside [at_mean_arrival $core_clock]
+set isp_outputs [get_ports {isp_valid isp_data* isp_stream_id* isp_line_flags* isp_keep* isp_error}]
+set_input_delay {*}$outside -max [expr {0.55 * $core_period}] [get_ports isp_ready]
+set_input_delay {*}$outside -min 0 [get_ports isp_ready]
+set_output_delay {*}$outside -max [expr {0.50 * $core_period}] $isp_outputs
+set_output_delay {*}$outside -min 0 $isp_outputs
+
+# Bypass port
+set_output_delay {*}$outside -max [expr {0.45 * $core_period}] [get_ports {safety_valid safety_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {safety_valid safety_data*}]
+
+# Register port
+set outside [at_mean_arrival $register_clock]
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay {*}$outside -max 4500 $cfg_inputs
+set_input_delay {*}$outside -min 0 $cfg_inputs
+set_output_delay {*}$outside -max 4500 $cfg_outputs
+set_output_delay {*}$outside -min 0 $cfg_outputs
+
+# Scan ports
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 4000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Asynchronous inputs take a delay of 0 on the domain they clear or select
+set_input_delay -clock $core_clock 0 [get_ports {core_rst_n core_clk_sel}]
+set_input_delay -clock $register_clock 0 [get_ports cfg_rst_n]
+foreach lane $lanes {
+  set_input_delay -clock rx_clk$lane 0 [get_ports phy${lane}_rst_n]
+}
+
+# Crossings and asynchronous inputs. Every bound ignores clock latency and
+# drops the hold check, since a synchronizer or a handshake receives each one.
+
+# Each enable of the glitch-free mux reaches the other source's two-flop synchronizer
+set_max_delay -ignore_clock_latency -from [get_clocks core_a] -to [get_clocks core_b] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks core_b] -to [get_clocks core_a] 1000
+set_false_path -hold -from [get_clocks core_a] -to [get_clocks core_b]
+set_false_path -hold -from [get_clocks core_b] -to [get_clocks core_a]
+
+# The register port crosses by a four-phase handshake. The held access word
+# and the read data stay stable while the other side samples them.
+if {$mode ne "shift"} {
+  set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks $core_clock] $core_period
+  set_max_delay -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks cfg_clk] $core_period
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks $core_clock]
+  set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks cfg_clk]
+}
+
+# rx and ref of a lane are logically exclusive only behind the lane's clock
+# mux, inside the partition, where its own constraints group them. At this
+# level they meet at the partition's pins: the lane mux synchronizes lock on
+# the ref_clk side, and PHY data reaches the ref_clk view of the lane
+# registers. A clock group would drop these paths in OpenSTA even with
+# -allow_paths, so one lane period bounds them as a crossing.
+foreach lane $lanes {
+  set_max_delay -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks ref_clk$lane] $lane_period
+  set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks ref_clk$lane]
+}
+
+# Scan data reaches the scan inputs of the top's flops and of the partitions'
+# core and lane trees outside shift, where it is never selected, and the chain
+# ends leave the same trees for scan_out. One shift period bounds both.
+if {$mode ne "shift"} {
+  set functional [list $core_clock]
+  foreach lane $lanes {
+    lappend functional rx_clk$lane ref_clk$lane
+  }
+  foreach clock $functional {
+    set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks $clock] 10000
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks $clock]
+  }
+  foreach clock [concat $functional cfg_clk] {
+    set_max_delay -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks scan_clk] 10000
+    set_false_path -hold -from [get_clocks $clock] -to [get_clocks scan_clk]
+  }
+}
+
+# PHY lock also enters each partition's core side through a two-flop
+# synchronizer. A bound from a port counts its input delay, so it gets the
+# PHY's budget plus one core period, as in the partition.
+if {$mode ne "shift"} {
+  foreach lane $lanes {
+    set_max_delay -ignore_clock_latency -from [get_ports phy${lane}_lock] -to [get_clocks $core_clock] \
+      [expr {0.40 * $lane_period + $core_period}]
+    set_false_path -hold -from [get_ports phy${lane}_lock] -to [get_clocks $core_clock]
+  }
+}
+
+# In shift the partitions' lane trees run on scan_clk, where PHY data and
+# lock are never selected. One shift period bounds them.
+if {$mode eq "shift"} {
+  foreach lane $lanes {
+    set_max_delay -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks scan_clk] 10000
+    set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks scan_clk]
+  }
+}
+
+# core_rst_n asserts at once. The core reset synchronizer releases it, and in
+# the glitch-free mux it only presets the enable flops, so one core_a period
+# bounds it.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1000
+set_false_path -hold -from [get_ports core_rst_n]
+
+# cfg_rst_n is released by the register port's own synchronizer
+set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] 10000
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# Each PHY reset is released by its lane's synchronizer in the partition
+foreach lane $lanes {
+  set_max_delay -ignore_clock_latency -from [get_ports phy${lane}_rst_n] $lane_period
+  set_false_path -hold -from [get_ports phy${lane}_rst_n]
+}
+
+# core_clk_sel is static in HS and LS by case analysis. In shift it is free and
+# reaches the glitch-free mux only through its enable synchronizers.
+if {$mode eq "shift"} {
+  set_max_delay -ignore_clock_latency -from [get_ports core_clk_sel] 1000
+  set_false_path -hold -from [get_ports core_clk_sel]
+}
+
+# scan_mode is held by case analysis in every mode, so it needs no bound

@@ -1,0 +1,38 @@
+# Newmarket-AGG top power grid
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and the M8/M9 mesh, with the top's supply pins on M9
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+
+# Rails under an M8 strap cannot reach M9, so thin M5 straps carry them up
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+
+# Cuts between M8 and M9 at the default pitch break the layout deck
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# M7 straps join the partitions' M6 supply pins to the mesh
+define_pdn_grid -name lanes -macro -cells agg_lane -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 2.0 -pitch 10.8 -offset 2.0
+
+# V6 cuts at the default pitch stand 34 nm apart, and the deck wants 45
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid lanes -layers {M7 M8}
+
+# M5 straps cross the SRAMs' M4 pins and stack up to the mesh
+define_pdn_grid -name srams -macro -cells {fakeram7_256x32 fakeregfile_128x64} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.5 -pitch 2.16 -offset 0.8
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8}

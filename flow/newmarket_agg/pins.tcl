@@ -1,0 +1,108 @@
+# Newmarket-AGG top pin placement
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set placed {}
+lassign $::top_plan(die) die_x0 die_y0 die_x1 die_y1
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+      error "pins: no port matches $pattern"
+    }
+    set matched {}
+    foreach port $ports {
+      lappend matched [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+proc spread {names layer side from to} {
+  upvar placed placed
+  upvar die_x1 die_x1
+  upvar die_y1 die_y1
+  set count [llength $names]
+  set step [expr {($to - $from) / double(max($count, 1))}]
+  set position [expr {$from + $step / 2}]
+
+  # The east edge reads north to south
+  if {$side eq "east"} {
+    set names [lreverse $names]
+  }
+  foreach name $names {
+    switch $side {
+      north { set location [list $position $die_y1] }
+      east { set location [list $die_x1 $position] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.3} -force_to_die_boundary
+    lappend placed $name
+    set position [expr {$position + $step}]
+  }
+  puts [format "pins: %d on the %s edge, %.1f to %.1f um" $count $side $from $to]
+}
+
+# Lane ports straight under the partition pins they feed
+foreach inst [plan_insts_of agg_lane] {
+  set count 0
+  set lane_y [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMin] > $lane_y + [plan_dbu 1.0]} {
+      continue
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+      error "pins: [$inst getName]/[[$iterm getMTerm] getName] does not go straight to one port"
+    }
+    set name [[lindex $bterms 0] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.048 0.3} -force_to_die_boundary
+    lappend placed $name
+    incr count
+  }
+  puts "pins: $count lane ports under [$inst getName]"
+}
+
+# ISP stream on the north edge of the east leg, above the staging SRAMs
+lassign $::top_plan(east_leg) isp_from isp_to
+spread [port_names {isp_valid isp_ready isp_data* isp_stream_id* isp_line_flags* isp_keep* isp_error}] \
+  M5 north $isp_from $isp_to
+
+# Register port, bypass, core clocks and scan on the east edge, north to south
+set east_groups {
+  {cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}
+  {safety_valid safety_data*}
+  {core_a_clk core_b_clk core_clk_sel core_rst_n}
+  {scan_clk scan_mode scan_en scan_in* scan_out*}
+}
+set east_names {}
+foreach group $east_groups {
+  lappend east_names {*}[port_names $group]
+}
+set top [expr {$die_y1 - 2.0}]
+set bottom 2.0
+set step [expr {($top - $bottom) / [llength $east_names]}]
+foreach group $east_groups {
+  set names [port_names $group]
+  set span [expr {$step * [llength $names]}]
+  spread $names M4 east [expr {$top - $span}] $top
+  set top [expr {$top - $span}]
+}
+
+# Every port needs a place
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ni $placed} {
+    error "pins: port $name has no place"
+  }
+}
+puts "pins: [llength $placed] ports placed"

@@ -1,0 +1,251 @@
+# Newmarket-AGG top scan chains
+
+# The shared scan script finds the synchronizer stages, which stay unscanned
+# as in the partitions. Its swap and stitch follow the partition's trees.
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+set ::scan_chains {16 17 18 19}
+set ::scan_trees {
+  core u_clocking.u_core_test_mux.u_mux
+  register u_clocking.u_cfg_test_mux.u_mux
+}
+
+proc scan_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    error "scan: net $name exists already"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+proc scan_new_inst {master_name name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Put a buffer between an input port and all its loads, beside the pin
+proc scan_buffer_input {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [scan_port_net $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set stem [string map {[ _ ] {}} $port]
+  set buffer [scan_new_inst BUFx2_ASAP7_75t_R "${stem}_input_buffer" [expr {[$box xMin] - 2000}] [$box yMin]]
+  set buffered [scan_new_net "${stem}_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
+}
+
+# Swap plain flops for scan flops, leaving SI to the stitch
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [scan_port_net scan_en]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFFHQNx[123]_ASAP7_75t_[LR]$} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set stages [scan::synchronizers $flops {core_clk_sel}]
+
+  set swapped 0
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[dict exists $stages $name]} {
+      puts "scan: unscanned $name ([dict get $stages $name])"
+      continue
+    }
+    regexp {^DFFHQNx([123])_ASAP7_75t_([LR])$} [[$inst getMaster] getName] -> drive flavour
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    $inst rename "${name}.plain"
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    odb::dbInst_destroy $inst
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan: swapped $swapped flops for SDFH"
+}
+
+# The clock tree a scan flop is on, from the test mux ahead of its clock
+proc scan_tree_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    dict for {tree mux} $::scan_trees {
+      if {[$driver getName] eq $mux} {
+        return $tree
+      }
+    }
+
+    # Walk back through clock gates and buffers
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "scan: [$inst getName] is on neither the core nor the register tree"
+}
+
+# Serpentine order through bands of 5 um, west to east in even bands
+proc scan_order {insts} {
+  set band [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Link flops in order and return the last one's QN net
+proc scan_link {insts net} {
+  foreach inst $insts {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [scan_new_net "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  return $net
+}
+
+# Stitch four chains by location once the cells are placed
+proc scan_stitch {} {
+  set block [ord::get_db_block]
+  set trees {core {} register {}}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend trees [scan_tree_of $inst] $inst
+    }
+  }
+  set core [dict get $trees core]
+  set register [dict get $trees register]
+  set total [expr {[llength $core] + [llength $register]}]
+  set length [expr {($total + 3) / 4}]
+  puts "scan: [llength $core] flops on the core tree, [llength $register] on the register tree"
+
+  # Split the core flops west to east, and give the last chain the register tree too
+  set by_x {}
+  foreach inst $core {
+    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set core {}
+  foreach item [lsort -integer -index 0 $by_x] {
+    lappend core [lindex $item 1]
+  }
+  set groups {}
+  for {set chain 0} {$chain < 3} {incr chain} {
+    lappend groups [lrange $core [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  }
+  lappend groups [lrange $core [expr {3 * $length}] end]
+
+  foreach chain $::scan_chains group $groups {
+    set flops [scan_order $group]
+    if {$chain == 19} {
+      set tail [scan_order $register]
+    } else {
+      set tail {}
+    }
+
+    # Input buffer at the scan_in pin
+    set net [scan_buffer_input "scan_in\[$chain\]"]
+    set net [scan_link $flops $net]
+
+    # Lockup latch where the chain passes from the core tree to the register tree
+    if {[llength $tail] > 0} {
+      set from [lindex $flops end]
+      lassign [$from getLocation] x y
+      set latch [scan_new_inst DLLx1_ASAP7_75t_R "scan_lockup$chain" $x $y]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
+      set net [scan_new_net "scan_lockup${chain}_q"]
+      [$latch findITerm Q] connect $net
+      set net [scan_link $tail $net]
+    }
+
+    # Output buffer at the scan_out pin, in place of the tie-off
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+      $bterm disconnect
+      scan_drop_tie $old
+    }
+    set port_out [odb::dbNet_create $block "scan_out\[$chain\]"]
+    $bterm connect $port_out
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [scan_new_inst BUFx2_ASAP7_75t_R "scan_out_${chain}_output_buffer" [expr {[$pin_box xMin] - 2000}] [$pin_box yMin]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_out
+    puts "scan: chain $chain has [expr {[llength $flops] + [llength $tail]}] flops, from [[lindex $flops 0] getName] to [[lindex [concat $flops $tail] end] getName]"
+  }
+}
+
+# Remove a tie cell left without loads
+proc scan_drop_tie {net} {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
