@@ -8,7 +8,6 @@
     "rtl/clock_mux_glitch_free.sv",
     "rtl/clock_mux_test.sv",
     "rtl/mem_sched_64x21.sv",
-    "rtl/mem_out_sched_256x32.sv",
     "rtl/mem_dual_128x64.sv",
     "rtl/lane_clocking.sv",
     "rtl/lane_crc.sv",
@@ -59,6 +58,7 @@
   "bench": {
     "top": "newmarket_agg_tb",
     "files": [
+      "rtl/mem_out_sched_256x32.sv",
       "rtl/agg_clocking.sv",
       "rtl/agg_reg_port.sv",
       "rtl/agg_regs.sv",
