@@ -72,6 +72,8 @@ def workload(name, mode, seed, contexts):
     sc.op("wait_word", 0, sc.lanes[0].frames[2]["sync"])
     for lane in range(4):
         sc.read(lane_status(lane), 0x3, 0xF)
+    if mode == "hs":
+        sc.op("freeze", 300)
     sc.op("wait_hold", ALL_LANES)
     for lane in range(4):
         sc.read(lane_status(lane), 0x0, 0x3)
@@ -227,11 +229,25 @@ def isp_stall(name, mode, seed, contexts):
     sc.flow_options = dict(max_slots=3, lines_per_frame=3)
     tables = {}
     for lane in range(4):
-        used = rng.sample(range(1, contexts), 4)
-        table = plain_table(rng, used[:3])
-        # Reserved slots have a context of their own
-        for slot in range(4, 64, 8):
-            table[slot] = entry_value(7, used[3], reserved=1)
+        # Lanes 0 and 1 use every context, and lanes 2 and 3 seven of them,
+        # which keeps the counter reads short. The first half of the
+        # superframe cycles through one group and the second half through
+        # the other, so an overflow can be placed on one group. Reserved
+        # slots have a context of their own.
+        normal = list(range(contexts))
+        reserved = normal.pop(rng.randrange(contexts))
+        rng.shuffle(normal)
+        if lane >= 2:
+            normal = normal[:6]
+        groups = (normal[:len(normal) // 2], normal[len(normal) // 2:])
+        table = []
+        for slot in range(64):
+            if slot % 8 == 4:
+                table.append(entry_value(7, reserved, reserved=1))
+            else:
+                group = groups[slot // 32]
+                table.append(entry_value(7, group[len(table) % len(group)],
+                                         spare=rng.getrandbits(6)))
         tables[lane] = table
     sc.setup(standard_schedule(rng), tables)
 
@@ -265,19 +281,34 @@ def isp_stall(name, mode, seed, contexts):
     sc.op("wait_hold", ALL_LANES)
     sc.op("drain", 300)
 
-    sc.phase("eb overflow")
+    # Elastic-buffer overflow in the second half of a superframe, then in
+    # the first half, so every context drops while others go on
+    sc.phase("eb tail")
     for stim in sc.lanes:
         stim.set_class(EB_DROP)
     sc.op("start", ALL_LANES)
-    traffic(sc, range(4), 4)
-    sc.op("wait_word", 0, sc.lanes[0].frames[-3]["sync"] + 100)
+    traffic(sc, range(4), 3)
+    sc.op("wait_word", 0, sc.lanes[0].frames[-1]["headers"][4])
     sc.write(HUB_CTRL, 0)
-    sc.op("wait_ns", 1500)
+    sc.op("wait_hold", ALL_LANES)
+    sc.write(HUB_CTRL, 1)
+    sc.op("drain", 400)
+
+    sc.phase("eb head")
+    sc.write(HUB_CTRL, 0)
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 2)
+    sc.op("wait_word", 0, sc.lanes[0].frames[-1]["headers"][36])
     sc.write(HUB_CTRL, 1)
     sc.op("wait_hold", ALL_LANES)
+    sc.op("drain", 400)
+
+    sc.phase("eb after")
     for stim in sc.lanes:
         stim.set_class(EXACT)
-    sc.op("drain", 400)
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 1)
+    sc.op("wait_hold", ALL_LANES)
     finish(sc)
     return sc
 
@@ -464,6 +495,10 @@ def schedules(name, mode, seed, contexts):
             sc.read(lane_sched(lane, slot), value, 0x1FFFFF)
     sc.op("wait_hold", ALL_LANES)
     finish(sc)
+
+    # Test mode with scan_clk held still, in the middle of a read
+    sc.phase("test mode")
+    sc.op("test_mode", 0, HUB_ID, HUB_ID_VALUE)
     return sc
 
 
@@ -596,7 +631,10 @@ def resets(name, mode, seed, contexts):
     for lane in range(4):
         context = used[lane][2]
         sc.lane_event(lane, ("reset", True))
-        sc.read(lane_status(lane), 0x8, 0xA)
+        # Core-side registers answer as usual and leave rx_access_missed clear
+        sc.read(stream_map(lane, context), sc.stream_ids[lane][context], 0xFF)
+        sc.read(lane_ctrl(lane), 0x600401, LANE_CTRL_MASK)
+        sc.read(lane_status(lane), 0x8, 0xE)
         sc.read(lane_sched(lane, 5), 0)
         sc.read(lane_status(lane), 0xC, 0xC)
         sc.write(lane_sched(lane, 5), tables[lane][5] ^ 0x1F00FF)
@@ -608,6 +646,22 @@ def resets(name, mode, seed, contexts):
         sc.lane_event(lane, ("reset", False))
         sc.read(lane_status(lane), 0x4, 0xC)
         sc.read(lane_sched(lane, 5), tables[lane][5], 0x1FFFFF)
+        sc.write(lane_clear(lane), 1)
+        sc.read(lane_status(lane), 0, 0xC)
+
+    # Release each rx reset at four phases of cfg_clk, with a read at once
+    sc.phase("rx release")
+    for lane in range(4):
+        table = sc.lanes[lane].table
+        for step in range(4):
+            before, after = rng.sample(range(64), 2)
+            while table[before] == table[after]:
+                before, after = rng.sample(range(64), 2)
+            sc.read(lane_sched(lane, before), table[before], 0x1FFFFF)
+            sc.lane_event(lane, ("reset", True))
+            sc.op("reset_read", lane, lane_sched(lane, after), table[after],
+                  step * 2500 + lane * 625)
+            sc.lane_event(lane, ("reset", False))
         sc.write(lane_clear(lane), 1)
         sc.read(lane_status(lane), 0, 0xC)
     sc.op("start", ALL_LANES)

@@ -73,7 +73,8 @@ OPS = {
     "core_reset": 0x11, "swap": 0x12, "counters": 0x13, "throughput": 0x14,
     "latency": 0x15, "bypass_window": 0x16, "burst": 0x17,
     "first_mark": 0x18, "first_gap": 0x19, "safety_run": 0x1A,
-    "cut_access": 0x1B,
+    "cut_access": 0x1B, "reset_read": 0x1C, "test_mode": 0x1D,
+    "freeze": 0x1E,
 }
 
 READY_LOW, READY_HIGH, READY_RANDOM, READY_TOGGLE = range(4)

@@ -38,6 +38,9 @@ module newmarket_agg_tb;
   localparam logic [7:0] OP_FIRST_GAP = 8'h19;
   localparam logic [7:0] OP_SAFETY_RUN = 8'h1A;
   localparam logic [7:0] OP_CUT_ACCESS = 8'h1B;
+  localparam logic [7:0] OP_RESET_READ = 8'h1C;
+  localparam logic [7:0] OP_TEST_MODE = 8'h1D;
+  localparam logic [7:0] OP_FREEZE = 8'h1E;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -89,6 +92,9 @@ module newmarket_agg_tb;
   logic [31:0] cfg_rdata;
   logic core_clk_sel;
   logic core_rst_n;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
   logic [19:0] scan_out;
 
   newmarket_agg dut (
@@ -109,7 +115,7 @@ module newmarket_agg_tb;
     .cfg_ack(cfg_ack), .cfg_rdata(cfg_rdata),
     .core_a_clk(core_a_clk), .core_b_clk(core_b_clk),
     .core_clk_sel(core_clk_sel), .core_rst_n(core_rst_n),
-    .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0), .scan_in(20'd0),
+    .scan_clk(scan_clk), .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(20'd0),
     .scan_out(scan_out)
   );
 
@@ -171,10 +177,12 @@ module newmarket_agg_tb;
     end
   end
 
-  // Lane feeders, one word on each falling edge of rx_clk
+  // Lane feeders, one word on each falling edge of rx_clk. A paused feeder
+  // holds its word, as the PHY must while the lanes are in test mode.
   int presented [4];
   bit feeding [4];
   bit words_loaded [4];
+  bit feed_paused = 1'b0;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [35:0] words [MAX_WORDS];
@@ -224,7 +232,9 @@ module newmarket_agg_tb;
     end
 
     always @(negedge rx_clk[lane]) begin
-      if (feeding[lane]) begin
+      if (feed_paused) begin
+        // Hold the word
+      end else if (feeding[lane]) begin
         if (presented[lane] >= MAX_WORDS) begin
           fail($sformatf("lane %0d ran past its stimulus", lane));
           feeding[lane] = 1'b0;
@@ -588,6 +598,7 @@ module newmarket_agg_tb;
 
   // Register port, four-phase on cfg_clk
   longint ack_edges;
+  int ack_wait;
   logic [31:0] read_data;
 
   realtime cfg_end_time = -1.0;
@@ -615,6 +626,7 @@ module newmarket_agg_tb;
     end while (!cfg_ack);
     read_data = cfg_rdata;
     ack_edges = source_edges;
+    ack_wait = waited;
     cfg_req = 1'b0;
     do @(negedge cfg_clk); while (cfg_ack);
     cfg_end_time = $realtime;
@@ -856,6 +868,130 @@ module newmarket_agg_tb;
     $display("%s burst: %0d words on consecutive cycles", now(), run);
   endtask
 
+  // Release a lane's rx reset at a chosen phase of cfg_clk and read an rx-side
+  // register at once. Reads that meet the reset may return 0, the rest the value.
+  task automatic reset_read(int lane, logic [31:0] address, logic [31:0] want,
+                            int offset_ps);
+    int zeros;
+    if ($realtime != cfg_end_time) @(negedge cfg_clk);
+    while (cfg_ack) @(negedge cfg_clk);
+    phy_reset_assert(lane);
+    #(40.0 + offset_ps / 1000.0);
+    phy_rst_n[lane] = 1'b1;
+    zeros = 0;
+    for (int read = 0; read < 3; read++) begin
+      cfg_access(1'b0, address, '0);
+      if (read_data == 32'd0 && read < 2) begin
+        zeros++;
+      end else if (read_data != want) begin
+        fail($sformatf("lane %0d read %0d after its rx reset: %h reads %h, expected %h%s",
+                       lane, read, address[15:0], read_data, want,
+                       read < 2 ? " or 0" : ""));
+      end
+    end
+    if (trace_cfg)
+      $display("%s rx reset of lane %0d released %0d ps after cfg_clk: %0d reads of 0",
+               now(), lane, offset_ps, zeros);
+  endtask
+
+  // Test mode. Every register is then on scan_clk, so while scan_clk is held
+  // still no output may move, whatever the other clocks do.
+  bit scan_still = 1'b0;
+
+  always @(cfg_ack, cfg_rdata, isp_valid, isp_data, isp_stream_id, isp_line_flags, isp_keep,
+           isp_error, safety_valid, safety_data)
+    if (scan_still) fail("an output moved in test mode with scan_clk held still");
+
+  // Enter test mode a little before a read would be acknowledged, hold it,
+  // then let the read finish in the functional mode
+  task automatic test_mode(logic [31:0] address, logic [31:0] want);
+    int lead;
+    int waited;
+    cfg_check(address, want, '1);
+    lead = ack_wait > 2 ? ack_wait - 2 : 1;
+    repeat (8) @(negedge cfg_clk);
+    cfg_write = 1'b0;
+    cfg_addr = address[15:0];
+    cfg_wdata = '0;
+    cfg_req = 1'b1;
+    repeat (lead) @(negedge cfg_clk);
+    if (cfg_ack) begin
+      fail($sformatf("test mode: %h acknowledged before the mode was entered", address[15:0]));
+      cfg_req = 1'b0;
+      return;
+    end
+    // The core clock stops, so the slot count is lost from here on
+    monitor_on = 1'b0;
+    tracking = 1'b0;
+    scan_mode = 1'b1;
+    #1;
+    scan_still = 1'b1;
+    repeat (40) @(negedge cfg_clk);
+    scan_still = 1'b0;
+    if (cfg_ack) fail("test mode: cfg_ack rose with scan_clk held still");
+
+    scan_mode = 1'b0;
+    waited = 0;
+    while (!cfg_ack && waited < 100) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    if (!cfg_ack) fail($sformatf("no cfg_ack for %h after test mode", address[15:0]));
+    else if (cfg_rdata != want)
+      fail($sformatf("%h reads %h after test mode, expected %h", address[15:0], cfg_rdata,
+                     want));
+    cfg_req = 1'b0;
+    do @(negedge cfg_clk); while (cfg_ack);
+    cfg_end_time = $realtime;
+    access_count++;
+    monitor_on = 1'b1;
+    $display("%s test mode entered %0d cfg_clk cycles into a read of %h, %0d cycles left after it",
+             now(), lead, address[15:0], waited);
+  endtask
+
+  // Wait for a point just after a core_a falling edge at which every lane
+  // clock is low, so that a change of scan_mode makes no clock edge
+  task automatic quiet_clock_point();
+    for (int tries = 0; tries < 100; tries++) begin
+      bit low;
+      @(negedge core_a_clk);
+      #0.05;
+      low = 1'b1;
+      for (int lane = 0; lane < 4; lane++) if (rx_clk[lane] || ref_clk[lane]) low = 1'b0;
+      if (low) return;
+    end
+    fail("no point with every lane clock low");
+  endtask
+
+  // Stop every register under traffic by entering test mode with scan_clk
+  // held still. The PHYs hold their words meanwhile, so the streams must come
+  // out as if nothing had happened.
+  task automatic freeze(int duration_ns);
+    if (spread_phases || use_core_b) begin
+      fail("freeze needs common lane phases and core_a");
+      return;
+    end
+    // The core clock stops, so the slot count is lost from here on
+    quiet_clock_point();
+    feed_paused = 1'b1;
+    monitor_on = 1'b0;
+    tracking = 1'b0;
+    scan_mode = 1'b1;
+    #0.01;
+    scan_still = 1'b1;
+    #(duration_ns);
+
+    quiet_clock_point();
+    scan_still = 1'b0;
+    scan_mode = 1'b0;
+    monitor_on = 1'b1;
+
+    // Present the next words once the held ones have been taken
+    @(posedge rx_clk[0]);
+    feed_paused = 1'b0;
+    $display("%s lanes and core held in test mode for %0d ns", now(), duration_ns);
+  endtask
+
   function automatic string phase_name(logic [95:0] text);
     string name;
     name = "";
@@ -1019,6 +1155,9 @@ module newmarket_agg_tb;
           cfg_rst_n = 1'b1;
           $display("%s access to %h cut by cfg_rst_n after %0d ns", now(), b[15:0], a);
         end
+        OP_RESET_READ: reset_read(int'(a), b, c, int'(d));
+        OP_TEST_MODE: test_mode(b, c);
+        OP_FREEZE: freeze(int'(a));
         default: fail($sformatf("unknown script op %h at %0d", op, pc));
       endcase
     end
@@ -1039,6 +1178,9 @@ module newmarket_agg_tb;
     cfg_rst_n = 1'b0;
     for (int lane = 0; lane < 4; lane++) phy_rst_n[lane] = 1'b0;
     core_clk_sel = 1'b0;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
     isp_ready = 1'b1;
     cfg_req = 1'b0;
     cfg_write = 1'b0;
