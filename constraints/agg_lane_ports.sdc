@@ -29,7 +29,10 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # the south edge right under the partition, and the top's port buffers and
 # wires to the partition pins take up to 50 ps more. The budget counts from
 # the lane registers, which see rx_clk through the mux once the tree is built.
-set outside [at_mean_arrival [expr {$tree_built ? "rx_clk_lane" : "rx_clk"}]]
+# In shift mode the test mux gives them scan_clk, so the budget counts from
+# the registers that rx_clk still reaches, the mux's own enable flops.
+set phy_clock [expr {$tree_built && $mode ne "shift" ? "rx_clk_lane" : "rx_clk"}]
+set outside [at_mean_arrival $phy_clock]
 set phy_budget [expr {0.40 * $lane_period + 50}]
 set phy_inputs [get_ports {phy_data* phy_lock}]
 set_input_delay {*}$outside -max $phy_budget $phy_inputs

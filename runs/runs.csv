@@ -8,3 +8,7 @@ agg_lane_place_2,place_ls,444.9,0.0,27.3,,,4006
 newmarket_agg_place,synth,,,,,,3624
 newmarket_agg_place,place_hs,2.9,0.0,48.5,0,,4356
 newmarket_agg_place,place_ls,377.5,0.0,48.5,0,,4356
+newmarket_agg_route,cts_hs,-68.3,-4613.8,13.0,,,
+newmarket_agg_route,cts_ls,99.5,0.0,13.0,,,
+newmarket_agg_route,cts_hs_fast,141.2,0.0,0.8,,,
+newmarket_agg_route,grt,-90.5,-9186.5,-95.3,0,,

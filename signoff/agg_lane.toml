@@ -36,6 +36,12 @@ model = ["tb/models/fakeram7_64x21.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# Register bus bits that no lane register holds
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "byte address bits [1:0] are ignored, and the widest lane register (LANE_CTRL) ends at bit 22"
+
 # Scan chains are stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

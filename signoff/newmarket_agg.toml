@@ -53,3 +53,66 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Core clock select and the glitch-free mux
+[[crossing]]
+scheme = "reset"
+from = ["core_clk_sel"]
+to = ["u_clocking.u_core_clk_mux.g_stage[*].u_enable0", "u_clocking.u_core_clk_mux.g_stage[*].u_enable1"]
+reason = "the select reaches the enable flops of both inputs: while core_rst_n is low it picks which enable the mux loads, and after that it enters the first stage beside the other input's enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_core_clk_mux.g_stage[1].u_enable0", "u_clocking.u_core_clk_mux.g_stage[1].u_enable1"]
+to = ["u_clocking.u_core_clk_mux.g_stage[0].u_enable0", "u_clocking.u_core_clk_mux.g_stage[0].u_enable1"]
+gated_by = ["core_clk_sel"]
+reason = "each input's enable is synchronized in its own clock and taken only once the other input is off"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clocking.u_core_reset_sync.stages", "u_clocking.u_core_clk_mux.g_stage[*].u_enable0", "u_clocking.u_core_clk_mux.g_stage[*].u_enable1"]
+modes = ["hs", "ls"]
+reason = "the core reset asserts at once and is released by the core reset synchronizer; the glitch-free mux loads its enables while it is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clocking.u_cfg_reset_sync.stages"]
+modes = ["hs", "ls"]
+reason = "the register port reset asserts at once and is released by its own synchronizer"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.acknowledge"]
+reason = "four-phase handshake: request and acknowledge are held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "the access word is held by the handshake and taken in the core domain only once the request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata"]
+reason = "read data, held until the register port sees the acknowledge"
+
+# Scan
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last flop of each chain drives scan_out, which the tester samples only in shift mode, when every register shifts on scan_clk"
+
+# Latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup19"]
+reason = "lockup latch where chain 19 passes from the core tree to the register port tree, so that the register tree captures the last core bit half a shift cycle later"
+
+[[allow]]
+what = "latch"
+names = ["u_bypass.g_entry[*].u_entry_gate.u_icg", "u_counters.g_lane[*].g_stream[*].u_row_gate.u_icg", "u_counters.g_drops[*].u_drop_gate.u_icg", "u_clocking.u_core_clk_mux.u_gate0.u_icg", "u_clocking.u_core_clk_mux.u_gate1.u_icg"]
+reason = "integrated clock gates, whose enable latch is open while the clock is low"

@@ -37,6 +37,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan, placement and later stages
+# Floorplan and placement, then the stages after placement
 include $(LANE_FLOW_DIR)/layout.mk
+include $(LANE_FLOW_DIR)/backend.mk

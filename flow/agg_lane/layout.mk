@@ -30,13 +30,3 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW_DIR)/connect_supplies.tcl
 export SCAN_REPORT = $(WORK_HOME)/reports/asap7/agg_lane/base/scan_chains.rpt
-
-# Clock tree
-#
-# Timing repair after the tree runs in POST_CTS_TCL, after the constraints are
-# read again with the tree built. ORFS unsets SDC_FILE by then.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LANE_FLOW_DIR)/post_cts.tcl
-export LANE_SDC = $(LANE_FLOW_DIR)/flow.sdc
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0

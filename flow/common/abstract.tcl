@@ -20,10 +20,21 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db [setting ABSTRACT_ODB]
 
 # Leave the clock ports undriven, see the constraints
+#
+# A routed database comes with its parasitics and a built tree, whose
+# insertion the view then carries. A placed one is estimated with ideal
+# clocks.
 set ::view_without_clock_drivers 1
+set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_sdc [setting ABSTRACT_SDC]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write the timing model
 puts "abstract: $mode at the $corner corner to $lib_file"

@@ -19,9 +19,10 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Write the die, 2000 pixels wide
+# Write the die
+set width [expr {[info exists ::env(AGG_TOP_IMAGE_WIDTH)] ? $::env(AGG_TOP_IMAGE_WIDTH) : 2000}]
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 2000 $picture
+save_image -area $area -width $width $picture
 puts "image: wrote $picture"

@@ -22,7 +22,8 @@ AGG_TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) $(wildcard constraints/newmarket_ag
 
 .PHONY: synth-newmarket_agg floorplan-newmarket_agg place-newmarket_agg \
   timing-newmarket_agg image-newmarket_agg cts-newmarket_agg route-newmarket_agg \
-  final-newmarket_agg clean-newmarket_agg
+  final-newmarket_agg clean-newmarket_agg \
+  lane-views-newmarket_agg image-final-newmarket_agg signoff-newmarket_agg
 
 # Run-time files
 $(AGG_TOP_WORK)/newmarket_agg_flow.sdc:
@@ -74,16 +75,109 @@ image-newmarket_agg: runs/newmarket_agg_place.png
 
 place-newmarket_agg: $(AGG_TOP_RESULTS)/3_place.odb timing-newmarket_agg image-newmarket_agg
 
-# Later stages, not yet run at this level
-cts-newmarket_agg: $(AGG_TOP_RESULTS)/3_place.odb
-	$(AGG_TOP_ORFS) cts
+# Later stages
+#
+# Each stage hashes its inputs (flow/common/stage.sh) and runs again only when
+# their content changes. The stages read settings from backend.mk, which
+# includes config.mk, so that nothing here reruns synthesis or placement.
+# The partition's views are copied into the build folder once they are
+# complete, since the partition flow rewrites its folder in place.
+AGG_TOP_BACKEND = $(AGG_TOP_DIR)/backend.mk
+AGG_TOP_VIEWS := $(AGG_TOP_WORK)/lane_views
+AGG_TOP_STAMPS := $(AGG_TOP_WORK)/stamps
+AGG_TOP_LOGS := $(AGG_TOP_WORK)/logs/asap7/newmarket_agg/base
+AGG_TOP_BACKEND_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(AGG_TOP_BACKEND) WORK_HOME=$(AGG_TOP_WORK) \
+  AGG_LANE_VIEWS=$(AGG_TOP_VIEWS) NUM_CORES=4 DONT_USE_CELLS="$(AGG_TOP_DONT_USE)"
+AGG_TOP_MODES = hs ls shift
+AGG_TOP_LANE_FILES = agg_lane.lef $(foreach mode,$(AGG_TOP_MODES),$(foreach corner,slow fast,agg_lane_$(mode)_$(corner).lib))
 
+# Run a timing report: $(call agg_top_timing,STAGE,ODB,MODE,CORNER,SPEF)
+agg_top_timing = echo "$(1): timing in $(3) at $(4)" && \
+  $(AGG_TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/stage_timing.tcl \
+    RUN_LOG_NAME_STEM=timing_$(1)_$(3)_$(4) TIMING_ODB=$(2) TIMING_MODE=$(3) TIMING_CORNER=$(4) \
+    TIMING_SPEF=$(5) TIMING_REPORT=$(AGG_TOP_REPORTS)/timing_$(1)_$(3)_$(4).rpt > /dev/null && \
+  head -6 $(AGG_TOP_REPORTS)/timing_$(1)_$(3)_$(4).rpt &&
+
+# Core clock budgets in ps, from the glitch-free mux output, flat across both levels
+AGG_TOP_CLOCK_RULES = --rule "core_tree insertion_min_ps|insertion_max_ps<=600" --rule "core_tree insertion_min_ps|skew_ps<=100" \
+  --rule "core_tree partition_pin_min_ps|partition_pin_max_ps<=350"
+
+# Detailed routing starts from a global route without overflow (global_route
+# stops otherwise) and with slack within these bounds, in ps
+AGG_TOP_NEARLY_MET_PS = -20
+AGG_TOP_NEARLY_MET_HOLD_PS = -5
+
+AGG_TOP_CTS_INPUTS = $(AGG_TOP_RESULTS)/3_place.odb $(AGG_TOP_RESULTS)/3_place.sdc \
+  $(AGG_TOP_BACKEND) $(AGG_TOP_DIR)/config.mk $(AGG_TOP_DIR)/pre_cts.tcl $(AGG_TOP_DIR)/post_cts.tcl \
+  flow/common/sram_clocks.tcl $(wildcard constraints/newmarket_agg*) \
+  $(addprefix $(AGG_TOP_VIEWS)/,$(AGG_TOP_LANE_FILES))
+AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/cts $(AGG_TOP_DIR)/tracks.tcl $(AGG_TOP_DIR)/post_grt.tcl flow/common/gate.py
+AGG_TOP_FINAL_INPUTS = $(AGG_TOP_STAMPS)/route $(AGG_TOP_DIR)/final_rc.tcl
+AGG_TOP_SIGNOFF_INPUTS = $(AGG_TOP_STAMPS)/final $(wildcard signoff/newmarket_agg*.toml) signoff/pending
+
+# Partition views: the partition flow's own once they are newer than its
+# final database, else written here from that database
+AGG_TOP_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/agg_lane/config.mk WORK_HOME=$(AGG_TOP_WORK)/lane_abstract NUM_CORES=1
+
+lane-views-newmarket_agg:
+	@$(AGG_TOP_DIR)/lane_views.sh $(CURDIR)/build/flow/agg_lane $(AGG_TOP_VIEWS) "$(AGG_TOP_LANE_ORFS)"
+
+# Clock tree, with timing repair in the post-tree hook
+cts-newmarket_agg: lane-views-newmarket_agg
+	@$(STAGE) cts-newmarket_agg $(AGG_TOP_STAMPS)/cts $(AGG_TOP_RESULTS)/4_cts.odb $(AGG_TOP_CTS_INPUTS) -- \
+	  bash -c 'rm -f $(AGG_TOP_RESULTS)/4_*.odb $(AGG_TOP_REPORTS)/timing_cts_*.rpt && \
+	    $(AGG_TOP_BACKEND_ORFS) do-4_1_cts do-4_cts && \
+	    $(call agg_top_timing,cts,$(AGG_TOP_RESULTS)/4_cts.odb,hs,slow) \
+	    $(AGG_TOP_PYTHON) flow/common/gate.py --report $(AGG_TOP_REPORTS)/gate_cts.rpt $(AGG_TOP_CLOCK_RULES) \
+	      $(AGG_TOP_REPORTS)/timing_cts_hs_slow.rpt; \
+	    $(VERDICT) cts-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_cts.rpt || \
+	      echo "cts-newmarket_agg: the clock budgets are missed, see gate_cts.rpt; signoff judges them on the final layout"'
+
+# Global route, then detailed route once it is clean and nearly met. The
+# tracks hook belongs to this stage alone, since the clock tree stage hashes
+# backend.mk. The repair after global routing is skipped: its buffers,
+# legalized up to 86 um away, overflowed the incremental route (GRT-0232).
 route-newmarket_agg: cts-newmarket_agg
-	$(AGG_TOP_ORFS) route
+	@$(STAGE) route-newmarket_agg $(AGG_TOP_STAMPS)/route $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_ROUTE_INPUTS) -- \
+	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_*.odb $(AGG_TOP_REPORTS)/grt_timing.rpt $(AGG_TOP_REPORTS)/gate_*route.rpt && \
+	    $(AGG_TOP_BACKEND_ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(AGG_TOP_DIR)/tracks.tcl SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt && \
+	    echo "route-newmarket_agg: checking global route before detailed route" && \
+	    $(AGG_TOP_PYTHON) flow/common/gate.py --report $(AGG_TOP_REPORTS)/gate_global_route.rpt \
+	      --rule "summary|wns_ps>=$(AGG_TOP_NEARLY_MET_PS)" --rule "summary|hold_ps>=$(AGG_TOP_NEARLY_MET_HOLD_PS)" \
+	      $(AGG_TOP_REPORTS)/grt_timing.rpt && \
+	    $(VERDICT) route-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_global_route.rpt && \
+	    $(AGG_TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(AGG_TOP_PYTHON) flow/common/route_count.py $(AGG_TOP_LOGS)/5_2_route.log \
+	      --report $(AGG_TOP_REPORTS)/gate_detail_route.rpt; \
+	    $(VERDICT) route-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_detail_route.rpt'
 
+# Fill, final report and GDS, merged with the partition's GDS
 final-newmarket_agg: route-newmarket_agg
-	$(AGG_TOP_ORFS) finish
+	@test -s $(CURDIR)/build/flow/agg_lane/results/asap7/agg_lane/base/6_final.gds || \
+	  { echo "final-newmarket_agg: the partition has no GDS yet"; exit 1; }
+	@$(STAGE) final-newmarket_agg $(AGG_TOP_STAMPS)/final $(AGG_TOP_RESULTS)/6_final.gds $(AGG_TOP_FINAL_INPUTS) \
+	  $(CURDIR)/build/flow/agg_lane/results/asap7/agg_lane/base/6_final.gds -- \
+	  bash -c 'rm -f $(AGG_TOP_RESULTS)/6_* && \
+	    $(AGG_TOP_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	    $(call agg_top_timing,final,$(AGG_TOP_RESULTS)/6_final.odb,hs,slow,$(AGG_TOP_RESULTS)/6_final.spef) true'
+
+# Picture of the final layout
+image-final-newmarket_agg: final-newmarket_agg
+	@echo "image-final-newmarket_agg: picture of the final layout"
+	@cd $(CURDIR) && AGG_TOP_WORK=$(AGG_TOP_WORK) AGG_TOP_IMAGE_STAGE=6_final AGG_TOP_IMAGE=runs/newmarket_agg.png AGG_TOP_IMAGE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(AGG_TOP_DIR)/image.tcl
+
+# Sign-off of the final layout, with the partition views that the layout
+# was built with
+AGG_TOP_SIGNOFF_ARGS = -D lane_views=$(patsubst $(CURDIR)/%,%,$(AGG_TOP_VIEWS)) -j 4
+
+signoff-newmarket_agg: final-newmarket_agg
+	@$(STAGE) signoff-newmarket_agg $(AGG_TOP_STAMPS)/signoff $(CURDIR)/build/signoff/newmarket_agg/report.json \
+	  $(AGG_TOP_SIGNOFF_INPUTS) -- signoff run signoff/newmarket_agg.toml $(AGG_TOP_SIGNOFF_ARGS)
 
 clean-newmarket_agg:
 	rm -rf $(AGG_TOP_WORK)/results $(AGG_TOP_WORK)/logs $(AGG_TOP_WORK)/objects $(AGG_TOP_WORK)/reports \
-	  $(AGG_TOP_WORK)/floorplan.mk $(AGG_TOP_WORK)/floorplan.tcl
+	  $(AGG_TOP_WORK)/floorplan.mk $(AGG_TOP_WORK)/floorplan.tcl \
+	  $(AGG_TOP_WORK)/stamps $(AGG_TOP_WORK)/lane_views
