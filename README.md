@@ -12,8 +12,11 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 ![Placed top level: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest](runs/newmarket_agg_place.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and
-placed on the designed floorplan. Routing, GDS and the full sign-off run are
-the next work; the targets that need them are open below.
+placed on the designed floorplan. The partition is routed, and its full
+sign-off run is SIGNOFF OPEN: every check passes except one clock-domain
+crossing, listed in `signoff/pending`. The top is through the clock tree and
+global routing; its tree is not yet balanced, so its detailed routing, GDS
+and sign-off are open.
 
 ## Targets and results
 
@@ -30,11 +33,13 @@ sources that gave them. Placed timing is at the slow corner (SS, 0.63 V,
 | Channels between partitions | at most 12 um | 10.04 um | floorplan check, 6ecad7a |
 | Setup, HS, placed | within 5% of 1.0 ns | partition +74.7 ps, top +2.9 ps | lane placement 2, top placement |
 | Setup, LS, placed | within 5% of 2.0 ns | partition +444.9 ps, top +377.5 ps | lane placement 2, top placement |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition: open (see below); top: not routed | lane route 1 |
-| Lane clock insertion, skew | 350 ps, 80 ps | 251.6 ps (rx), 254.1 ps (ref), skew 15.2 ps, at CTS | lane clock tree |
-| Core clock insertion, skew (flat) | 600 ps, 100 ps | partition's share 170.0 ps, skew 16.8 ps; flat figure not measured | lane clock tree |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +13.1 ps setup, +5.0 ps hold (sign-off); top -90.5 ps, -95.3 ps at global route | partition sign-off, c7dc022; top route |
+| Lane clock insertion, skew | 350 ps, 80 ps | 251.6 ps (rx), 254.1 ps (ref), skew 15.2 ps, at CTS; sign-off latency 259 ps, skew 31 ps | lane clock tree; partition sign-off |
+| Core clock insertion, skew (flat) | 600 ps, 100 ps | top after CTS: up to 665 ps, skew 175 ps (open) | top route |
+| Clock-pin slew at typical | 60 ps | partition 33.1 ps | partition sign-off |
 | SLVT share | at most 28% | 0% (LVT and RVT only) | lane placement 2 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.92%; top not measured | lane route 1 |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59% (sign-off); top not measured | partition sign-off |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass | partition sign-off |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | bench, 0c93161 |
 | Bypass latency without contention | at most 7 core cycles | 5 | bench, 0c93161 |
 | Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125) | check-switch, 833428d |
@@ -50,9 +55,8 @@ for the three modes at both levels, with the partition's port budgets; both
 levels synthesized, floorplanned and placed on the designed floorplan with
 timing inside 5% of the period; the early sign-off of each level.
 
-What is open: the routed layout and full sign-off of both levels (the
-partition is routed and in its first sign-off runs; the top is in CTS and
-routing), the flat timing, clock-tree, scan-shift and Vt-share scripts on the
+What is open: the top's balanced tree, detailed routing, GDS and sign-off,
+the partition's open crossing, the flat timing, clock-tree, scan-shift and Vt-share scripts on the
 final layouts, `make signoff` from a clean checkout, and RTL freeze. Every
 miss that a sign-off run has found stands in `signoff/pending` with its
 figure. One RTL change is already known from the partition's sign-off: the
