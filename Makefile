@@ -233,7 +233,7 @@ image-agg_lane: final-agg_lane
 .PHONY: signoff-agg_lane
 signoff-agg_lane: final-agg_lane
 	@$(STAGE) signoff-agg_lane $(LANE_STAMPS)/signoff $(PROJECT_ROOT)/build/signoff/agg_lane/report.json \
-	  $(LANE_SIGNOFF_INPUTS) -- signoff run signoff/agg_lane.toml
+	  $(LANE_SIGNOFF_INPUTS) -- signoff run signoff/agg_lane.toml -j $(NUM_CORES)
 
 .PHONY: clean-agg_lane
 clean-agg_lane:

@@ -5,6 +5,17 @@ agg_lane_place_1,place_ls,-97.4,-97.4,29.2,,,3244
 agg_lane_place_2,synth,,,,,,3737
 agg_lane_place_2,place_hs,74.7,0.0,27.3,,,4006
 agg_lane_place_2,place_ls,444.9,0.0,27.3,,,4006
+agg_lane_cts,cts_hs,52.2,0.0,10.0,,,4160
+agg_lane_cts,cts_ls,428.6,0.0,10.0,,,4160
+agg_lane_route_1,grt,38.7,0.0,10.0,0,,
+agg_lane_route_1,route,,,,,0,
+agg_lane_route_1,final_hs,49.1,0.0,7.1,,0,4154
+agg_lane_route_1,final_shift,49.1,0.0,-1.0,,0,4154
+agg_lane_route_2,grt,7.4,0.0,10.0,0,,
+agg_lane_route_2,route,,,,,0,
+agg_lane_route_2,final_hs,13.1,0.0,5.0,,0,4160
+agg_lane_route_2,final_ls,425.1,0.0,5.0,,0,4160
+agg_lane_route_2,final_shift,13.1,0.0,5.0,,0,4160
 newmarket_agg_place,synth,,,,,,3624
 newmarket_agg_place,place_hs,2.9,0.0,48.5,0,,4356
 newmarket_agg_place,place_ls,377.5,0.0,48.5,0,,4356

@@ -84,7 +84,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth-agg_lane` ... `make dplace-agg_lane` | lane synthesis, floorplan, placement |
-| `make abstract-agg_lane` | lane LEF and Liberty views for the top |
+| `make abstract-agg_lane` | early lane views from the placed database |
+| `make cts-agg_lane` ... `make final-agg_lane`, `make views-agg_lane` | lane clock tree, routing, GDS, and the final views the top reads |
+| `make signoff-agg_lane` | full sign-off run of the lane |
 | `make synth-newmarket_agg`, `make place-newmarket_agg` | top synthesis and placement |
 | `make check-four-state`, `make check-switch` | Icarus reset check, ten live rate switches with pulse widths |
 | `make check-floorplan-agg_lane`, `make selftest-floorplan` | floorplan and scan targets, and the check's self-test |
