@@ -32,6 +32,8 @@ module lane_rx_access
   logic request_seen;
   logic waiting;
   logic sched_read;
+  logic index_taken;
+  logic [CONTEXT_BITS-1:0] drop_index;
 
   sync_bit u_request_sync (
     .clk(clk),
@@ -45,7 +47,22 @@ module lane_rx_access
   assign sched_write = request_write;
   assign sched_slot = request_index;
   assign sched_wdata = request_wdata;
-  assign drop_select = request_index[CONTEXT_BITS-1:0];
+  assign drop_select = drop_index;
+
+  // Take the drop counter's index into the lane domain once the request is
+  // seen: the index is held by the handshake, and a register here keeps the
+  // core-side address off the counters' shared incrementer
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      index_taken <= 1'b0;
+      drop_index <= '0;
+    end else begin
+      index_taken <= request_seen;
+      if (request_seen && !index_taken) begin
+        drop_index <= request_index[CONTEXT_BITS-1:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (hold) begin
@@ -57,7 +74,7 @@ module lane_rx_access
       if (sched_read) begin
         ack <= 1'b1;
         result <= {11'd0, sched_rdata};
-      end else if (waiting && !request_sched && !drop_busy) begin
+      end else if (waiting && index_taken && !request_sched && !drop_busy) begin
         ack <= 1'b1;
         result <= drop_value;
       end else if (!request_seen) begin
