@@ -25,6 +25,9 @@ help:
 	@echo "  make image-agg_lane      picture of the final layout in runs/agg_lane.png"
 	@echo "  make signoff-agg_lane    full sign-off run of the final layout"
 	@echo "  make clean-agg_lane      remove the lane's build folder"
+	@echo "Top level (newmarket_agg): synth-, floorplan-, place-, cts-, route-, final-, image-final- and signoff-newmarket_agg"
+	@echo "  make signoff             both levels to GDS, sign-off of each and the own checks"
+	@echo "  make check-own           own checks of the final layouts (scan, flat timing, clocks, Vt, four-state, switches, floorplan)"
 	@echo "  make ci                  what continuous integration runs"
 
 # ==============================================================================
@@ -72,7 +75,7 @@ LANE_ROUTE_INPUTS = $(LANE_STAMPS)/cts $(LANE_FLOW)/backend.mk $(LANE_FLOW)/post
                     $(PROJECT_ROOT)/flow/common/gate.py $(PROJECT_ROOT)/flow/common/route_count.py
 LANE_FINAL_INPUTS = $(LANE_STAMPS)/route $(LANE_FLOW)/backend.mk $(LANE_TIMING_INPUTS) \
                     $(PROJECT_ROOT)/flow/common/final_count.py
-LANE_VIEWS_INPUTS = $(LANE_STAMPS)/final $(PROJECT_ROOT)/flow/common/abstract.tcl
+LANE_VIEWS_INPUTS = $(LANE_STAMPS)/final $(PROJECT_ROOT)/flow/common/abstract.tcl $(LANE_CONSTRAINTS)
 LANE_SIGNOFF_INPUTS = $(LANE_STAMPS)/final $(wildcard $(PROJECT_ROOT)/signoff/agg_lane*.toml) $(PROJECT_ROOT)/signoff/pending
 
 # Time a database in one mode at one corner: $(call lane_timing,STAGE,ODB,MODE,CORNER,SPEF)
@@ -250,3 +253,4 @@ clean-agg_lane:
 include tests/rules.mk
 -include scripts/rules.mk
 include ci.mk
+include signoff.mk

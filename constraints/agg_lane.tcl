@@ -99,20 +99,12 @@ set_max_delay -ignore_clock_latency -from [get_clocks $functional_clocks] -to [g
 set_false_path -hold -from [get_clocks $functional_clocks] -to [get_clocks scan_clk]
 
 # Drivers and loads of the top
-set clock_ports [get_ports {core_clk rx_clk ref_clk scan_clk}]
-if {[info exists ::view_without_clock_drivers] && $::view_without_clock_drivers} {
-  # Timing views leave the clock ports undriven, because
-  # write_timing_model counts that driver into every arc
-  set driven_inputs {}
-  foreach port [all_inputs] {
-    if {$port ni $clock_ports} {
-      lappend driven_inputs $port
-    }
-  }
-} else {
-  set driven_inputs [all_inputs]
+#
+# Timing views get no driving cell, because write_timing_model counts it
+# into every arc. The top times its own drivers into the partition's pins.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 10 [all_outputs]
 
 # Derates

@@ -19,12 +19,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db [setting ABSTRACT_ODB]
 
-# Leave the clock ports undriven, see the constraints
+# Leave the ports undriven, see the constraints
 #
 # A routed database comes with its parasitics and a built tree, whose
 # insertion the view then carries. A placed one is estimated with ideal
 # clocks.
-set ::view_without_clock_drivers 1
+set ::timing_view 1
 set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
 set ::clock_tree_built $routed
 read_sdc [setting ABSTRACT_SDC]
