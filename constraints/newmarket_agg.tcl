@@ -153,6 +153,37 @@ foreach lane $lanes {
   set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks ref_clk$lane]
 }
 
+# Crossings inside the partitions, read only when both levels are linked flat.
+# At this level the partitions are timed by their views, which hold none of
+# these paths, and sign-off requires each exception to match paths in some
+# mode, so only the flat-timing scripts set ::flat_hierarchy before reading
+# this file.
+if {[info exists ::flat_hierarchy] && $::flat_hierarchy} {
+  foreach lane $lanes {
+    # Flat, the lane tree carries both lane clocks behind the glitch-free
+    # mux, which hands over through two-flop synchronizers. One lane period
+    # bounds ref_clk to rx_clk as it does the other way. Hold stays checked
+    # within each lane clock.
+    set_max_delay -ignore_clock_latency -from [get_clocks ref_clk$lane] -to [get_clocks rx_clk$lane] $lane_period
+    set_false_path -hold -from [get_clocks ref_clk$lane] -to [get_clocks rx_clk$lane]
+  }
+
+  # The elastic buffer pointers cross in Gray code into two-flop synchronizers,
+  # and the register and reset handshakes cross through synchronized request
+  # and acknowledge bits. Bound each crossing to the core period, so that a
+  # Gray code step lands within one cycle, and drop hold, which the
+  # synchronizers absorb. In shift the core and lane trees run on scan_clk, so
+  # the bound is the shift period, as for the partition's scan crossings.
+  foreach lane $lanes {
+    set lane_clocks [get_clocks [list rx_clk$lane ref_clk$lane]]
+    set_max_delay -ignore_clock_latency -from $lane_clocks -to [get_clocks $core_clock] $core_period
+    set_false_path -hold -from $lane_clocks -to [get_clocks $core_clock]
+    # Same bound and reason towards the lane clocks
+    set_max_delay -ignore_clock_latency -from [get_clocks $core_clock] -to $lane_clocks $core_period
+    set_false_path -hold -from [get_clocks $core_clock] -to $lane_clocks
+  }
+}
+
 # Scan data reaches the scan inputs of the top's flops and of the partitions'
 # core and lane trees outside shift, where it is never selected, and the chain
 # ends leave the same trees for scan_out. One shift period bounds both.

@@ -93,8 +93,10 @@ proc set_max_transition {args} {
   uplevel 1 [list flat::set_max_transition_original {*}$args]
 }
 
-# Read the mode's constraints with the tree counted as built
+# Read the mode's constraints with the tree counted as built and with the
+# partitions' own crossings bounded, since both levels are linked flat
 set ::clock_tree_built 1
+set ::flat_hierarchy 1
 set start [clock milliseconds]
 cd $::env(FLAT_ROOT)
 source $::env(FLAT_SDC)
