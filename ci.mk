@@ -24,12 +24,12 @@ ci:
 .PHONY: ci-top-function ci-lane-function
 ci-top-function:
 	@echo "ci: function checks of newmarket_agg"
-	@signoff run signoff/newmarket_agg.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	@signoff run signoff/newmarket_agg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/top_function > $(CI_OUT)/$@.log 2>&1 && touch $(CI_OUT)/$@.pass; tail -3 $(CI_OUT)/$@.log
 
 ci-lane-function:
 	@echo "ci: function checks of agg_lane"
-	@signoff run signoff/agg_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	@signoff run signoff/agg_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/lane_function > $(CI_OUT)/$@.log 2>&1 && touch $(CI_OUT)/$@.pass; tail -3 $(CI_OUT)/$@.log
 
 # Lane flow through global placement, its early sign-off and the floorplan check
