@@ -15,6 +15,8 @@ NOTCH_HEIGHT = 0.50
 CORE_MARGIN = 1.080
 LANE_CHANNEL = 10.0
 LANE_CHANNEL_MAX = 12.0
+LANE_GRID = 0.432  # site width and M5 pitch
+PORT_ROWS = 6  # rows for the PHY port buffers under the partitions
 NOTCH_CHANNEL = 11.0
 MACRO_HALO = 1.08  # MACRO_ROWS_HALO_X and _Y in config.mk
 SCAN_SWAP_GROWTH = 0.0729
@@ -108,15 +110,19 @@ def main():
     lane_area = LANES * lane_width * lane_height
     content = std_area + swap_growth + sram_area + lane_area
 
-    # Rows stop a halo short of every macro, except where the partitions' south
-    # sides and lane 0's west side lie on the core edge
+    # Rows stop a halo short of every macro, except where lane 0's west side
+    # lies on the core edge
     halo = MACRO_HALO
-    halo_area = LANES * ((lane_width + 2 * halo) * halo + 2 * lane_height * halo) - lane_height * halo
+    halo_area = LANES * ((lane_width + 2 * halo) * (lane_height + 2 * halo) - lane_width * lane_height) \
+        - lane_height * halo
     halo_area += sum(count * ((w + 2 * halo) * (h + 2 * halo) - w * h)
                      for name, count in macro_count.items() if name in srams for w, h in [srams[name]])
 
     # Height: the notch starts about 11 um above the partition row
-    lane_top = CORE_MARGIN + lane_height
+    # Partitions stand above a strip of rows for the PHY ports' buffers,
+    # clear of the macro halo, so that each buffer sits under its pin
+    lane_y = CORE_MARGIN + PORT_ROWS * ROW_HEIGHT + MACRO_HALO
+    lane_top = lane_y + lane_height
     height = snap(2 * (lane_top + NOTCH_CHANNEL), 2 * ROW_HEIGHT)
     notch_y = height * NOTCH_HEIGHT
 
@@ -141,10 +147,15 @@ def main():
     log(f"partition channel {channel:.3f} um, notch channel {notch_y - lane_top:.3f} um")
 
     # Partition row along the south edge, lane 0 west
+    #
+    # Partitions stand on a multiple of the site width and the M5 pitch, so
+    # that their M5 pins fall on the top's tracks
+    lane_start = snap_up(CORE_MARGIN, LANE_GRID)
+    lane_pitch = snap_up(lane_width + channel, LANE_GRID)
     lanes = []
     for lane in range(LANES):
-        x = CORE_MARGIN + lane * (lane_width + channel)
-        lanes.append((lane, x, CORE_MARGIN))
+        x = lane_start + lane * lane_pitch
+        lanes.append((lane, x, lane_y))
 
     # SRAMs at the west end of the east leg, pin edges in facing pairs, halfway
     # up so that the channel logic fits below them and the ISP registers above

@@ -73,9 +73,14 @@ foreach inst [plan_insts_of agg_lane] {
 }
 
 # ISP stream on the north edge of the east leg, above the staging SRAMs
+#
+# isp_ready and isp_valid stand in the middle of the group, since isp_ready
+# loads every output register within a budget of 45% of the period
 lassign $::top_plan(east_leg) isp_from isp_to
-spread [port_names {isp_valid isp_ready isp_data* isp_stream_id* isp_line_flags* isp_keep* isp_error}] \
-  M5 north $isp_from $isp_to
+set isp_names [port_names {isp_data* isp_stream_id* isp_line_flags* isp_keep* isp_error}]
+set middle [expr {[llength $isp_names] / 2}]
+set isp_names [linsert $isp_names $middle {*}[port_names {isp_valid isp_ready}]]
+spread $isp_names M5 north $isp_from $isp_to
 
 # Register port, bypass, core clocks and scan on the east edge, north to south
 set east_groups {

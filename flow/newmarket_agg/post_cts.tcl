@@ -37,38 +37,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock the ISP output and skid registers later, as useful skew. They sit
-# on the early leaves of the tree, 130 ps before the mean arrival that the
-# isp_ready budget counts from, and no logic repair closes that path.
+# Drive the gated branches' leaf buffers from their gates, then delay each
+# gate until its registers line up with the free ones
+source [file join [file dirname [file normalize [info script]]] gated_clocks.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set skew_pins {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_stage\.(isp_|skid_)} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    dict lappend skew_pins [[[$inst findITerm CLK] getNet] getName] "[$inst getName]/CLK"
-  }
-}
-set skew_stages 3
-dict for {leaf names} $skew_pins {
-  set pins [lmap name $names {get_pins $name}]
-  set net $leaf
-  for {set stage 0} {$stage < $skew_stages} {incr stage} {
-    set buffer "clkskew_${stage}_[regsub -all {[^A-Za-z0-9_]} $leaf _]"
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net] -load_pins $pins \
-      -buffer_name $buffer -net_name ${buffer}_net
-    set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-    [$block findNet $net] setSigType CLOCK
-  }
-  puts "post_cts: [llength $pins] ISP registers on $leaf delayed by $skew_stages buffers"
-}
+set free_arrival [gated_clocks::free_arrival]
+gated_clocks::flatten
+gated_clocks::balance $free_arrival 12 6
+
+# Delay the register port's tree to the core tree's latency in shift
+gated_clocks::balance_shift 15 12
+
+# Bring early port registers to the mean arrival that the budgets count from
+source [file join [file dirname [file normalize [info script]]] port_clocks.tcl]
+port_clocks::align core_a slow 10 4
 
 # Read the constraints again, since port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
-# Buffer the scan enable. The case analysis of every mode holds it constant,
-# so the placement repair left its 8,550 loads on the port's input buffer.
-unset_case_analysis [get_ports scan_en]
+# Buffer the test and select inputs. The case analysis of every mode holds
+# them constant, so the placement repair left scan_en's 8,550 loads and
+# scan_mode's test muxes on the ports' input buffers.
+unset_case_analysis [get_ports {scan_en scan_mode core_clk_sel}]
 repair_design_helper
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
@@ -81,6 +76,11 @@ unset_dont_use [get_lib_cells HB*]
 # default fifth of the design's, mostly on scan paths between gated and
 # free branches.
 repair_timing_helper -max_buffer_percent 40
+
+# Repair setup once more. With both corners loaded the gated branches take
+# the slow corner's latency at the fast one too, so hold repair buffers
+# paths that one corner at a time does not fail, and takes back setup.
+repair_timing_helper -setup
 
 # Legalize and connect the new cells. Shift-mode hold is judged at sign-off:
 # the port budgets' reference pins keep a second mode's SDC out of this

@@ -109,10 +109,10 @@ AGG_TOP_NEARLY_MET_PS = -20
 AGG_TOP_NEARLY_MET_HOLD_PS = -5
 
 AGG_TOP_CTS_INPUTS = $(AGG_TOP_RESULTS)/3_place.odb $(AGG_TOP_RESULTS)/3_place.sdc \
-  $(AGG_TOP_BACKEND) $(AGG_TOP_DIR)/config.mk $(AGG_TOP_DIR)/pre_cts.tcl $(AGG_TOP_DIR)/post_cts.tcl \
+  $(AGG_TOP_BACKEND) $(AGG_TOP_DIR)/config.mk $(AGG_TOP_DIR)/pre_cts.tcl $(AGG_TOP_DIR)/post_cts.tcl $(AGG_TOP_DIR)/gated_clocks.tcl $(AGG_TOP_DIR)/port_clocks.tcl $(AGG_TOP_DIR)/repair_slow.tcl \
   flow/common/sram_clocks.tcl $(wildcard constraints/newmarket_agg*) \
   $(addprefix $(AGG_TOP_VIEWS)/,$(AGG_TOP_LANE_FILES))
-AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/cts $(AGG_TOP_DIR)/tracks.tcl $(AGG_TOP_DIR)/post_grt.tcl flow/common/gate.py
+AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/cts $(AGG_TOP_DIR)/post_grt.tcl $(AGG_TOP_DIR)/stage_timing.tcl flow/common/gate.py
 AGG_TOP_FINAL_INPUTS = $(AGG_TOP_STAMPS)/route $(AGG_TOP_DIR)/final_rc.tcl
 AGG_TOP_SIGNOFF_INPUTS = $(AGG_TOP_STAMPS)/final $(wildcard signoff/newmarket_agg*.toml) signoff/pending
 
@@ -125,29 +125,44 @@ lane-views-newmarket_agg:
 	@$(AGG_TOP_DIR)/lane_views.sh $(CURDIR)/build/flow/agg_lane $(AGG_TOP_VIEWS) "$(AGG_TOP_LANE_ORFS)"
 
 # Clock tree, with timing repair in the post-tree hook
-cts-newmarket_agg: lane-views-newmarket_agg
+cts-newmarket_agg: lane-views-newmarket_agg $(AGG_TOP_RESULTS)/3_place.odb
 	@$(STAGE) cts-newmarket_agg $(AGG_TOP_STAMPS)/cts $(AGG_TOP_RESULTS)/4_cts.odb $(AGG_TOP_CTS_INPUTS) -- \
 	  bash -c 'rm -f $(AGG_TOP_RESULTS)/4_*.odb $(AGG_TOP_REPORTS)/timing_cts_*.rpt && \
 	    $(AGG_TOP_BACKEND_ORFS) do-4_1_cts do-4_cts && \
+	    echo "cts-newmarket_agg: setup repair at the slow corner alone" && \
+	    $(AGG_TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/repair_slow.tcl RUN_LOG_NAME_STEM=4_2_repair_slow \
+	      REPAIR_ODB=$(AGG_TOP_RESULTS)/4_cts.odb > /dev/null && \
 	    $(call agg_top_timing,cts,$(AGG_TOP_RESULTS)/4_cts.odb,hs,slow) \
+	    $(call agg_top_timing,cts,$(AGG_TOP_RESULTS)/4_cts.odb,hs,fast) \
 	    $(AGG_TOP_PYTHON) flow/common/gate.py --report $(AGG_TOP_REPORTS)/gate_cts.rpt $(AGG_TOP_CLOCK_RULES) \
 	      $(AGG_TOP_REPORTS)/timing_cts_hs_slow.rpt; \
 	    $(VERDICT) cts-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_cts.rpt || \
 	      echo "cts-newmarket_agg: the clock budgets are missed, see gate_cts.rpt; signoff judges them on the final layout"'
 
 # Global route, then detailed route once it is clean and nearly met. The
-# tracks hook belongs to this stage alone, since the clock tree stage hashes
-# backend.mk. The repair after global routing is skipped: its buffers,
-# legalized up to 86 um away, overflowed the incremental route (GRT-0232).
+# repair after global routing is skipped: its buffers, legalized up to 86 um
+# away, overflowed the incremental route (GRT-0232). The entry check times
+# setup at the slow corner and hold at the fast one, each in a session of
+# its own, since with both corners loaded the gated branches took the slow
+# corner's latency at the fast one too (-89 ps of hold that one corner does
+# not show). make signoff routes even when the check fails, and says so, so
+# that one pass reaches sign-off.
+AGG_TOP_ROUTE_ANYWAY ?= 0
+
 route-newmarket_agg: cts-newmarket_agg
 	@$(STAGE) route-newmarket_agg $(AGG_TOP_STAMPS)/route $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_ROUTE_INPUTS) -- \
-	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_*.odb $(AGG_TOP_REPORTS)/grt_timing.rpt $(AGG_TOP_REPORTS)/gate_*route.rpt && \
-	    $(AGG_TOP_BACKEND_ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(AGG_TOP_DIR)/tracks.tcl SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt && \
+	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_*.odb $(AGG_TOP_REPORTS)/grt_timing.rpt $(AGG_TOP_REPORTS)/gate_*route.rpt \
+	      $(AGG_TOP_REPORTS)/timing_grt_*.rpt && \
+	    $(AGG_TOP_BACKEND_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt && \
 	    echo "route-newmarket_agg: checking global route before detailed route" && \
+	    $(call agg_top_timing,grt,$(AGG_TOP_RESULTS)/5_1_grt.odb,hs,slow) \
+	    $(call agg_top_timing,grt,$(AGG_TOP_RESULTS)/5_1_grt.odb,hs,fast) \
 	    $(AGG_TOP_PYTHON) flow/common/gate.py --report $(AGG_TOP_REPORTS)/gate_global_route.rpt \
 	      --rule "summary|wns_ps>=$(AGG_TOP_NEARLY_MET_PS)" --rule "summary|hold_ps>=$(AGG_TOP_NEARLY_MET_HOLD_PS)" \
-	      $(AGG_TOP_REPORTS)/grt_timing.rpt && \
-	    $(VERDICT) route-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_global_route.rpt && \
+	      $(AGG_TOP_REPORTS)/timing_grt_hs_slow.rpt $(AGG_TOP_REPORTS)/timing_grt_hs_fast.rpt; \
+	    $(VERDICT) route-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_global_route.rpt || \
+	      { test $(AGG_TOP_ROUTE_ANYWAY) = 1 && \
+	        echo "route-newmarket_agg: the entry check failed (gate_global_route.rpt); routing anyway for a full pass"; } && \
 	    $(AGG_TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(AGG_TOP_PYTHON) flow/common/route_count.py $(AGG_TOP_LOGS)/5_2_route.log \
 	      --report $(AGG_TOP_REPORTS)/gate_detail_route.rpt; \
@@ -171,7 +186,7 @@ image-final-newmarket_agg: final-newmarket_agg
 
 # Sign-off of the final layout, with the partition views that the layout
 # was built with
-AGG_TOP_SIGNOFF_ARGS = -D lane_views=$(patsubst $(CURDIR)/%,%,$(AGG_TOP_VIEWS)) -j 4
+AGG_TOP_SIGNOFF_ARGS = -D lane_views=$(patsubst $(CURDIR)/%,%,$(AGG_TOP_VIEWS)) -j $(SIGNOFF_THREADS)
 
 signoff-newmarket_agg: final-newmarket_agg
 	@$(STAGE) signoff-newmarket_agg $(AGG_TOP_STAMPS)/signoff $(CURDIR)/build/signoff/newmarket_agg/report.json \
