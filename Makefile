@@ -6,7 +6,11 @@ ifeq ($(FLOW_HOME),)
 endif
 
 PYTHON ?= python3
-NUM_CORES ?= 4
+
+# Thread counts are fixed, since the stages hash their commands and the
+# placers' results depend on the count
+LANE_THREADS = 8
+SIGNOFF_THREADS = 6
 STAGE = $(PROJECT_ROOT)/flow/common/stage.sh
 VERDICT = $(PROJECT_ROOT)/flow/common/verdict.sh
 
@@ -45,7 +49,7 @@ LANE_VIEWS = $(LANE_WORK)/views
 LANE_EARLY_VIEWS = $(LANE_WORK)/views_placed
 LANE_MODES = hs ls shift
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(LANE_FLOW)/config.mk WORK_HOME=$(LANE_WORK) NUM_CORES=$(NUM_CORES)
+            DESIGN_CONFIG=$(LANE_FLOW)/config.mk WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_THREADS)
 
 # Run a checking script in the flow's environment: $(call lane_run,SCRIPT,LOG STEM,SETTINGS)
 lane_run = $(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/$(1) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
@@ -236,7 +240,7 @@ image-agg_lane: final-agg_lane
 .PHONY: signoff-agg_lane
 signoff-agg_lane: final-agg_lane
 	@$(STAGE) signoff-agg_lane $(LANE_STAMPS)/signoff $(PROJECT_ROOT)/build/signoff/agg_lane/report.json \
-	  $(LANE_SIGNOFF_INPUTS) -- signoff run signoff/agg_lane.toml -j $(NUM_CORES)
+	  $(LANE_SIGNOFF_INPUTS) -- signoff run signoff/agg_lane.toml -j $(SIGNOFF_THREADS)
 
 .PHONY: clean-agg_lane
 clean-agg_lane:

@@ -12,7 +12,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: running $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step AGG_TOP_ROUTE_ANYWAY=1 > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "signoff: $$verdict $$step ($$(( $$(date +%s) - start )) s, log in $(SIGNOFF_LOGS)/$$step.log)"; \
 	  tail -3 $(SIGNOFF_LOGS)/$$step.log | sed 's/^/  /'; \

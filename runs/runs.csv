@@ -23,3 +23,7 @@ newmarket_agg_route,cts_hs,-68.3,-4613.8,13.0,,,
 newmarket_agg_route,cts_ls,99.5,0.0,13.0,,,
 newmarket_agg_route,cts_hs_fast,141.2,0.0,0.8,,,
 newmarket_agg_route,grt,-90.5,-9186.5,-95.3,0,,
+agg_lane_signoff,grt,,,,0,,
+agg_lane_signoff,final_hs,27.3,0.0,6.2,,0,3483
+agg_lane_signoff,final_ls,432.0,0.0,6.2,,0,3483
+agg_lane_signoff,final_shift,27.3,0.0,6.2,,0,3483

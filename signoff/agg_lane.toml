@@ -73,7 +73,7 @@ reason = "sync enable into the lane, and the SYNC state back to LANE_STATUS, bot
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.addr", "u_regs.wdata", "u_regs.rx_request_write"]
-to = ["u_sched.u_macro", "u_rx_access.result", "u_rx_access.ack", "u_rx_access.sched_read", "u_rx_access.drop_index"]
+to = ["u_sched.u_macro", "u_rx_access.result", "u_rx_access.ack", "u_rx_access.sched_read", "u_rx_access.drop_select"]
 reason = "schedule and drop counter access fields, held by the register handshake and taken only once the request is seen"
 
 [[crossing]]
