@@ -17,6 +17,7 @@ LANE_CHANNEL = 10.0
 LANE_CHANNEL_MAX = 12.0
 LANE_GRID = 0.432  # site width and M5 pitch
 PORT_ROWS = 6  # rows for the PHY port buffers under the partitions
+SRAM_GRID_Y = 2.160  # row height and M4 pitch
 NOTCH_CHANNEL = 11.0
 MACRO_HALO = 1.08  # MACRO_ROWS_HALO_X and _Y in config.mk
 SCAN_SWAP_GROWTH = 0.0729
@@ -159,16 +160,20 @@ def main():
 
     # SRAMs at the west end of the east leg, pin edges in facing pairs, halfway
     # up so that the channel logic fits below them and the ISP registers above
+    #
+    # Each SRAM stands on the row grid and on the M4 and M5 pitches, so that
+    # its M4 pins lie on the top's tracks. Off the track grid the detailed
+    # router found no path into them (DRT-0255).
     tallest = max(h for _, h in srams.values())
-    sram_x = snap_up(core_notch_x + 6.0, SITE_WIDTH)
-    sram_y = snap_up(lane_top + max(14.0, (core[3] - lane_top - tallest) / 2), ROW_HEIGHT)
+    sram_x = snap_up(core_notch_x + 6.0, LANE_GRID)
+    sram_y = snap_up(lane_top + max(14.0, (core[3] - lane_top - tallest) / 2), SRAM_GRID_Y)
     placements = []
     x = sram_x
     order = [(OUT_SCHED, 0), (OUT_SCHED, 1), (STAGING, 0), (STAGING, 1), (STAGING, 2), (STAGING, 3)]
     for index, (name, slot) in enumerate(order):
         sram_width, sram_height = srams[name]
         orient = "MY" if index % 2 == 0 else "R0"
-        placements.append((name, slot, snap(x, SITE_WIDTH), sram_y, orient))
+        placements.append((name, slot, snap(x, LANE_GRID), sram_y, orient))
         x += sram_width + (SRAM_GAP_PIN_SIDE if orient == "MY" else SRAM_GAP_BACK_SIDE)
     sram_east = x - SRAM_GAP_BACK_SIDE
     assert sram_y + tallest < core[3] - 2.0, "SRAMs do not fit under the north edge"
