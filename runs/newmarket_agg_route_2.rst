@@ -108,3 +108,13 @@ was still in its optimization passes when this record was written, so the
 fill, GDS, final timing and sign-off of the top were not reached in this
 run. The violation types were not yet reported (the router writes its first
 report after its fifth pass).
+
+Power grid
+----------
+
+The top's M5-to-M8 stacks, in its own grid and over the SRAMs, used V5 and
+V6 cuts 34 nm apart, below the 45 nm that the sign-off layout deck wants
+for V6. They now take a cut pitch of 80 nm (cuts 48 nm apart). This was
+checked only through the floorplan stage (``do-floorplan`` in a scratch
+folder, then the via definitions read back from ``2_floorplan.odb``); the
+placed, routed and signed-off top of this record still has the old stacks.

@@ -17,7 +17,9 @@ add_pdn_connect -grid top -layers {M1 M2}
 # Rails under an M8 strap cannot reach M9, so thin M5 straps carry them up
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+
+# The stacks from M5 to M8 keep the V6 cut pitch that the layout deck wants
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
 
 # Cuts between M8 and M9 at the default pitch break the layout deck
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -35,4 +37,4 @@ define_pdn_grid -name srams -macro -cells {fakeram7_256x32 fakeregfile_128x64} -
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.5 -pitch 2.16 -offset 0.8
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.08 0.08}
