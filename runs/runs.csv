@@ -27,3 +27,6 @@ agg_lane_signoff,grt,,,,0,,
 agg_lane_signoff,final_hs,27.3,0.0,6.2,,0,3483
 agg_lane_signoff,final_ls,432.0,0.0,6.2,,0,3483
 agg_lane_signoff,final_shift,27.3,0.0,6.2,,0,3483
+newmarket_agg_route_2,cts_hs,2.0,0.0,6.9,,,
+newmarket_agg_route_2,cts_hs_fast,188.7,0.0,2.8,,,
+newmarket_agg_route_2,grt,2.0,0.0,2.8,0,,
