@@ -1,22 +1,37 @@
 # Full sign-off of both levels
 
-# The partition goes first, since the top reads its views and GDS. Every step
-# runs even when an earlier one fails, so that one pass lists every miss.
-SIGNOFF_STEPS = signoff-agg_lane views-agg_lane image-agg_lane signoff-newmarket_agg image-final-newmarket_agg check-own
+# The partition's layout and views go first, since the top reads its views
+# and GDS. The partition's own sign-off run (about 20 minutes on six
+# threads) then runs alongside the top's flow, whose stages up to detailed
+# routing use four threads, and is waited for before the own checks, which
+# read its netlist and parasitics. Every step runs even when an earlier one
+# fails, so that one pass lists every miss.
+SIGNOFF_FIRST = views-agg_lane image-agg_lane
+SIGNOFF_ALONGSIDE = signoff-agg_lane
+SIGNOFF_STEPS = signoff-newmarket_agg image-final-newmarket_agg
+SIGNOFF_LAST = check-own
 SIGNOFF_LOGS = build/signoff_steps
 
 .PHONY: signoff
+signoff: SHELL := /bin/bash
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: running $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step AGG_TOP_ROUTE_ANYWAY=1 > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "signoff: $$verdict $$step ($$(( $$(date +%s) - start )) s, log in $(SIGNOFF_LOGS)/$$step.log)"; \
-	  tail -3 $(SIGNOFF_LOGS)/$$step.log | sed 's/^/  /'; \
-	done; \
+	@step() { \
+	  local start=$$(date +%s) verdict; \
+	  if $(MAKE) --no-print-directory $$1 AGG_TOP_ROUTE_ANYWAY=1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then \
+	    verdict=PASS; else verdict=FAIL; fi; \
+	  echo "signoff: $$verdict $$1 ($$(( $$(date +%s) - start )) s, log in $(SIGNOFF_LOGS)/$$1.log)"; \
+	  tail -3 $(SIGNOFF_LOGS)/$$1.log | sed 's/^/  /'; \
+	  [ $$verdict = PASS ]; \
+	}; \
+	failed=0; \
+	for s in $(SIGNOFF_FIRST); do echo "signoff: running $$s"; step $$s || failed=$$((failed + 1)); done; \
+	echo "signoff: running $(SIGNOFF_ALONGSIDE) alongside the top's steps"; \
+	step $(SIGNOFF_ALONGSIDE) > $(SIGNOFF_LOGS)/alongside.out 2>&1 & alongside=$$!; \
+	for s in $(SIGNOFF_STEPS); do echo "signoff: running $$s"; step $$s || failed=$$((failed + 1)); done; \
+	wait $$alongside || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/alongside.out; \
+	for s in $(SIGNOFF_LAST); do echo "signoff: running $$s"; step $$s || failed=$$((failed + 1)); done; \
 	for level in agg_lane newmarket_agg; do \
 	  report=build/signoff/$$level/report.json; \
 	  if [ -f $$report ]; then \
