@@ -18,8 +18,12 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid top -layers {M2 M5}
 
-# The stacks from M5 to M8 keep the V6 cut pitch that the layout deck wants
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+# The stacks from M5 to M8 keep the V6 cut pitch that the layout deck wants,
+# and at most eight rows of cuts: a stack under the whole 1.6 um M8 strap
+# has 20 rows and an M6 pad 1.57 um tall, where the deck allows 0.64
+# (M6.W.2: 171 markers in a sign-off trial of the global-routed layout).
+# Eight rows at 80 nm leave pads of 0.61 um on M6.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8
 
 # Cuts between M8 and M9 at the default pitch break the layout deck
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -37,4 +41,4 @@ define_pdn_grid -name srams -macro -cells {fakeram7_256x32 fakeregfile_128x64} -
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.5 -pitch 2.16 -offset 0.8
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8

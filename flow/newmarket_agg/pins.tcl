@@ -22,15 +22,18 @@ proc port_names {patterns} {
   return $names
 }
 
-# Pin shapes, width by length along the layer's direction. An M4 pin (a
-# horizontal layer) runs 300 nm into the die and is one track (24 nm) wide:
-# drawn 48 nm wide and 300 nm tall, as an M5 pin is, each of the 165 east
-# edge ports met its wire in a shape that was not a rectangle, and detailed
-# routing kept 351 RECTONLY markers on M4 through every pass.
+# Pin shapes, width by length along the layer's direction. A pin runs
+# 300 nm into the die and is one track (24 nm, the layer's minimum) wide.
+# Drawn 48 nm wide and 300 nm tall on M4 (a horizontal layer), each of the
+# 165 east edge ports met its wire in a shape that was not a rectangle, and
+# detailed routing kept 351 RECTONLY markers on M4 through every pass. On
+# M5, 48 nm is twice the minimum width, which the layout deck forbids
+# (M5.W.3: 236 markers at the south edge in a sign-off trial of the
+# global-routed layout).
 proc pin_size {layer} {
   switch $layer {
     M4 { return {0.3 0.024} }
-    M5 { return {0.048 0.3} }
+    M5 { return {0.024 0.3} }
     default { error "pins: no pin shape for $layer" }
   }
 }
