@@ -54,6 +54,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# Scan chain ends. This entry comes first, since the first entry that
+# matches takes a crossing: chain 19 ends on the register port's held
+# address, which the register port entries below would otherwise take.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last flop of each chain drives scan_out, which the tester samples only in shift mode, when every register shifts on scan_clk"
+
+# Inputs into the partitions, whose own synchronizers take them; the
+# partition's sign-off run judges those (its crossings check)
+[[crossing]]
+scheme = "other"
+from = ["phy*_lock"]
+to = ["u_lane*.phy_lock"]
+reason = "PHY lock, asynchronous, goes straight to the partition's pin; inside it, two-flop synchronizers take it into LANE_STATUS and the rx logic"
+
+[[crossing]]
+scheme = "other"
+from = ["phy*_rst_n"]
+to = ["u_lane*.phy_rst_n"]
+reason = "PHY reset, asynchronous, goes straight to the partition's pin; inside it, the rx and core reset synchronizers take it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan data into the partitions' chains, sampled only in shift mode; in the functional modes scan_en holds every scan flop on its functional input"
+
 # Core clock select and the glitch-free mux
 [[crossing]]
 scheme = "reset"
@@ -99,13 +128,6 @@ scheme = "qualified"
 from = ["u_regs.response_rdata"]
 reason = "read data, held until the register port sees the acknowledge"
 
-# Scan
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "the last flop of each chain drives scan_out, which the tester samples only in shift mode, when every register shifts on scan_clk"
-
 # Latches
 [[allow]]
 what = "latch"
@@ -113,6 +135,6 @@ names = ["scan_lockup19"]
 reason = "lockup latch where chain 19 passes from the core tree to the register port tree, so that the register tree captures the last core bit half a shift cycle later"
 
 [[allow]]
-what = "latch"
-names = ["u_bypass.g_entry[*].u_entry_gate.u_icg", "u_counters.g_lane[*].g_stream[*].u_row_gate.u_icg", "u_counters.g_drops[*].u_drop_gate.u_icg", "u_clocking.u_core_clk_mux.u_gate0.u_icg", "u_clocking.u_core_clk_mux.u_gate1.u_icg"]
-reason = "integrated clock gates, whose enable latch is open while the clock is low"
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "byte address bits [1:0] are ignored: every register is a 32-bit word"

@@ -113,7 +113,7 @@ Other targets:
 | `make signoff-agg_lane` | full sign-off run of the lane |
 | `make synth-newmarket_agg`, `make place-newmarket_agg` | top synthesis and placement |
 | `make cts-newmarket_agg` ... `make final-newmarket_agg`, `make signoff-newmarket_agg` | top clock tree, routing, GDS and sign-off |
-| `make signoff` | both levels from RTL to GDS, the sign-off of each and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss |
+| `make signoff` | both levels from RTL to GDS, the sign-off of each (the lane's alongside the top's flow) and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss |
 | `make check-own`, `make selftest-own` | own checks of the final layouts, and each check on a broken input |
 | `make check-four-state`, `make check-switch` | Icarus reset check, ten live rate switches with pulse widths |
 | `make check-floorplan-agg_lane`, `make selftest-floorplan` | floorplan and scan targets, and the check's self-test |
