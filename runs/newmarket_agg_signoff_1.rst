@@ -1,0 +1,48 @@
+Top level, first full pass
+==========================
+
+This record follows the first pass of the whole design from a clean
+checkout to the GDS and sign-off of both levels, and the trials that came
+before it on the last global-routed top of the previous record (Top level,
+detailed routing, run C).
+
+Trials on run C's global-routed top
+-----------------------------------
+
+Run C's global-routed database (flow of commit a2d1c4c) was copied to a
+scratch folder and taken, as if it were routed, through the final stage
+and the parts of sign-off that do not need detailed routes. Each trial
+found a fault that would have stopped or failed the full pass:
+
+- The final stage stopped in ORFS's final report with ODB-1111: the report
+  deletes every obstruction before it writes the DEF, and the notched core
+  leaves the database a system-reserved obstruction over the notch on
+  every layer, which the database refuses to delete. The top's final-report
+  hook now passes over the system-reserved obstructions (commit 79ee12e).
+  The final report and the GDS merge then ran; extraction found no routes,
+  as expected of that database.
+- Sign-off's layout checks on that GDS (``--only drc,lvs,routing,macros,
+  grid,placement,antenna,ir,power``, 4 cores; the deck ran on 189 of 945
+  windows, drc took 1,199 s) failed two rules that stock blocks do not
+  break: M5.W.3, 236 markers at the south-edge ports, whose 48 nm M5 shapes
+  are twice the layer's minimum width; and M6.W.2, 171 markers at the
+  M5-to-M8 supply stacks, whose M6 pads were 1.57 um tall under a whole
+  1.6 um M8 strap (the deck allows 0.64). M5 ports are now one track
+  (24 nm) wide, and the stacks have at most eight cut rows, which leaves
+  M6 pads of 0.61 um (commit 87f593b). The same checks on a new floorplan
+  with both changes showed neither rule. That trial's other markers lie on
+  the floorplan's unplaced cells, stacked at one point, and say nothing of
+  a placed layout. LVS found every net open, as expected without routes.
+- Sign-off's logic checks on run C's netlist: equivalence, rtl, size and
+  gate-level simulation passed (gatesim 1,338 s on 4 cores). Structure
+  failed on cfg_addr[1:0], unread because every register is a 32-bit word,
+  and on five clock-gate latch entries that matched nothing, since the
+  gates are library cells. Crossings failed on 16 unlisted crossings in
+  each functional mode (the PHY lock, PHY reset and scan inputs that go
+  straight to the partitions' pins, whose own synchronizers take them) and
+  on scan_out[19], which the register port's held-address entry took
+  before the scan-out entry could. The configuration now lists the
+  unread bits, drops the stale entries, puts the scan-out entry first and
+  lists the partitions' inputs with their reasons (commit e79ecce); the
+  three checks then passed on the same netlist. Record failed because
+  runs/signoff.csv has no row for the top yet.
