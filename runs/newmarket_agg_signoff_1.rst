@@ -46,3 +46,51 @@ found a fault that would have stopped or failed the full pass:
   lists the partitions' inputs with their reasons (commit e79ecce); the
   three checks then passed on the same netlist. Record failed because
   runs/signoff.csv has no row for the top yet.
+
+The full pass
+-------------
+
+``make signoff`` ran in a fresh clone with an empty HOME, started from
+commit 79ee12e at 12:31. The clone was brought to commit 87f593b and then
+e79ecce while the lane's steps were still running, before the top's first
+step began; those commits change only the top's pin and grid scripts, the
+top's sign-off configuration, the README and this record, so every lane
+stage ran on the same inputs as at 79ee12e. The lane's sign-off now runs
+alongside the top's flow (commit c213d9d).
+
+Lane partition, rebuilt from nothing: SIGNOFF PASS, 27 checks passed, the
+same figures as its signed-off run (setup +27.3 ps, hold +6.2 ps; 1,063 s
+on 6 cores), its views and its picture.
+
+Top, after the tree (one corner a session, placement parasitics), in the
+route stage's entry check:
+
+- HS setup at the slow corner -6.3 ps (total -208.1 ps), hold +6.7 ps;
+  at the fast corner setup +183.4 ps, hold -7.5 ps. The entry check wants
+  hold of -5 ps or better, so it failed, and ``make signoff`` routed
+  anyway, as it is meant to.
+- Flat core insertion 487.0 to 585.9 ps, skew 98.9 ps (limits 600 and
+  100); partition pins 342.3 to 370.1 ps (plan 350); SRAM clock pins 520.3
+  to 533.7 ps; worst clock-pin slew 77.3 ps at the slow corner
+  (u_bypass.safety_valid), 68.9 ps at the fast corner.
+- Global route: no overflow, 9.37% of the resources, 405,099 um.
+
+The narrower M5 ports moved the pins, and so the placement and the tree,
+from run C's: setup went from +0.9 to -6.3 ps and fast hold from -28.7 to
+-7.5 ps, and skew from 72.4 to 98.9 ps. Tree figures of this design still
+move by tens of picoseconds with small placement changes.
+
+Detailed routing, 12 threads:
+
+========= =========== =========================================
+Pass      Violations  Elapsed
+========= =========== =========================================
+0         16,708      26 min
+1         3,261       37 min
+2         2,593       28 min
+3         300         21 min
+4         34          14 min
+5         15          about 6 min (guide tiles)
+6         10          11 min (guide tiles): metal spacing, one to
+                      five each on M2 to M6
+========= =========== =========================================

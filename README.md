@@ -12,16 +12,18 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 ![Placed top level: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest](runs/newmarket_agg_place.png)
 
 **Status: the lane partition is signed off (SIGNOFF PASS); the top is not.**
-The partition's full sign-off run passes every check (runs/agg_lane_signoff.rst).
-The top is placed, its core tree meets the flat insertion and skew limits
-on placement parasitics, and it is globally routed without overflow. Its
-detailed routing has not yet finished in any run: two causes of markers
-that the router could not remove (the east-edge M4 ports' shape and the
-mirrored SRAMs' pins off the vertical tracks) were found and fixed, and the
-run with both fixes (3,002 violations after its second pass, none of them
-RECTONLY) was still routing when this was written
-(runs/newmarket_agg_route_3.rst). The top's GDS and sign-off are
-open, with the known misses in `signoff/pending`.
+The partition's full sign-off run passes every check (runs/agg_lane_signoff.rst),
+and `make signoff` rebuilt it from a clean clone to the same figures. The
+top is placed, its core tree meets the flat insertion and skew limits on
+placement parasitics, and it is globally routed without overflow. In the
+clean-clone `make signoff` of this record (runs/newmarket_agg_signoff_1.rst),
+the top's detailed routing went from 16,708 violations to 10 in seven
+passes and was in its stubborn-tiles pass when this was written; the top's
+GDS and sign-off are still open, with the known misses in `signoff/pending`.
+Trials of the final stage and of sign-off on the previous global-routed top
+found a stop in the final report, two layout-deck rules broken by the port
+and supply-stack shapes, and misses in the top's sign-off configuration;
+all four are fixed.
 
 **RTL freeze: commit 412c7f4.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review or a
@@ -40,13 +42,13 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
 | Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top not routed yet: after the tree +0.9 ps setup (slow), hold -4.7 ps (slow) and -28.7 ps (fast) on placement parasitics | lane sign-off, 929bb6b; top route 3, run C, a2d1c4c |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top not signed off: after the tree -6.3 ps setup and +6.7 ps hold (slow), -7.5 ps hold (fast) on placement parasitics | lane sign-off, 929bb6b; top first full pass, e79ecce |
 | Lane clock insertion, skew | 350 ps, 80 ps | 256 ps, 16.7 ps | lane sign-off |
-| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 547.4 ps, 72.4 ps after the tree (placement parasitics) | top route 3, run C, a2d1c4c |
-| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top not measured at typical (87.3 ps at the slow corner after the tree) | lane sign-off; top route 3, run C |
+| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.9 ps, 98.9 ps after the tree (placement parasitics); partition pins up to 370.1 ps (plan 350) | top first full pass, e79ecce |
+| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top not measured at typical (77.3 ps at the slow corner after the tree) | lane sign-off; top first full pass |
 | SLVT share | at most 28% | 0% (LVT and RVT only) | lane sign-off |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top not measured | lane sign-off |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing not finished (3,002 violations after its second pass) | lane sign-off; top route 3, run C, a2d1c4c |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing not finished (10 violations after its seventh pass); the deck's M5.W.3 and M6.W.2 markers found in a trial are fixed | lane sign-off; top first full pass, e79ecce |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane sign-off (bench) |
 | Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125) | check-switch, 412c7f4 |
@@ -65,23 +67,23 @@ corner a session without driving cells; the top's balanced core tree
 floorplan on the partitions' and SRAMs' track grids, and its global route
 without overflow.
 
-What is open: the top's detailed routing, and so its GDS, sign-off, the own
-checks on its final layout, and one `make signoff` from a clean checkout
-carried through the top. In the last finished passes (run A of
-runs/newmarket_agg_route_3.rst) the router went from 18,509 violations to
-3,667 in two passes, of which 351 RECTONLY markers on M4 at the east-edge
-ports did not fall; the ports are now drawn along their layer, and routing
-those nets alone then leaves no marker. One `make signoff` ran from a clean
-clone (commit a328568, updated to 6cf7c15 before the top's floorplan): it
-rebuilt the lane to SIGNOFF PASS, its views and picture, and took the top
-into detailed routing, where it was stopped. The top's clock tree misses
-the plan's budget at the partition pins (up to 398 ps against 350) and
-leaves hold misses at the ISP port (-28.7 ps at the fast corner), and the
-worst clock-pin slew is 87.3 ps at the slow corner; these stand in
-`signoff/pending`. Flat timing of an earlier lane netlist with an earlier
-top layout left shift-mode hold misses into the lanes' synchronizer first
-stages (-461 ps), where the lane and core trees both run on `scan_clk`;
-they are listed here and not excepted.
+What is open: the end of the top's detailed routing, and so its GDS,
+sign-off, the own checks on its final layout, and one `make signoff` from a
+clean checkout carried through the top. In the clean-clone `make signoff`
+of runs/newmarket_agg_signoff_1.rst the router took the top from 16,708
+violations to 10 (metal spacing) in seven passes over about two and a half
+hours on 12 threads; it was still in its stubborn-tiles pass, which went
+over the whole die at about 2% a minute, when the session's time ran out.
+The lane rebuilt to SIGNOFF PASS in the same run. After the tree the top
+misses setup by 6.3 ps at the slow corner and hold by 7.5 ps at the fast
+corner on placement parasitics, its partition pins clock up to 370.1 ps
+against the plan's 350, and its skew of 98.9 ps sits at the limit; these
+stand in `signoff/pending`. Flat timing of an earlier lane netlist with an
+earlier top layout left shift-mode hold misses into the lanes' synchronizer
+first stages (-461 ps), where the lane and core trees both run on
+`scan_clk`; the partition's own constraints drop hold between scan_clk and
+its functional clocks, which the top's flat shift mode does not. They are
+listed here and not excepted.
 
 ## Using the repository
 
