@@ -43,3 +43,13 @@ newmarket_agg_route_3_c,cts_hs_fast,219.8,0.0,-28.7,,,
 newmarket_agg_route_3_c,grt,,,,0,,
 newmarket_agg_route_3_c,droute_pass0,,,,,16906,
 newmarket_agg_route_3_c,droute_pass1,,,,,3002,
+newmarket_agg_signoff_1,cts_hs,-6.3,-208.1,6.7,,,
+newmarket_agg_signoff_1,cts_hs_fast,183.4,0.0,-7.5,,,
+newmarket_agg_signoff_1,grt,,,,0,,
+newmarket_agg_signoff_1,droute_pass0,,,,,16708,
+newmarket_agg_signoff_1,droute_pass1,,,,,3261,
+newmarket_agg_signoff_1,droute_pass2,,,,,2593,
+newmarket_agg_signoff_1,droute_pass3,,,,,300,
+newmarket_agg_signoff_1,droute_pass4,,,,,34,
+newmarket_agg_signoff_1,droute_pass5,,,,,15,
+newmarket_agg_signoff_1,droute_pass6,,,,,10,
