@@ -80,17 +80,24 @@ from run C's: setup went from +0.9 to -6.3 ps and fast hold from -28.7 to
 -7.5 ps, and skew from 72.4 to 98.9 ps. Tree figures of this design still
 move by tens of picoseconds with small placement changes.
 
-Detailed routing, 12 threads:
+Detailed routing, 12 threads (elapsed and CPU time from the router's own
+report of each pass):
 
-========= =========== =========================================
-Pass      Violations  Elapsed
-========= =========== =========================================
-0         16,708      26 min
-1         3,261       37 min
-2         2,593       28 min
-3         300         21 min
-4         34          14 min
-5         15          about 6 min (guide tiles)
-6         10          11 min (guide tiles): metal spacing, one to
-                      five each on M2 to M6
-========= =========== =========================================
+========= =========== ========= ========= ==================================
+Pass      Violations  Elapsed   CPU time  Kinds left
+========= =========== ========= ========= ==================================
+0         16,708      26 min    4.0 h     spacing, shorts, end-of-line on
+                                          M2 to M4 mostly
+1         3,261       42 min    6.6 h     M3 spacing 562, eolKeepOut 851
+2         2,593       33 min    5.2 h     M3 spacing 466, eolKeepOut 716
+3         300         24 min    3.2 h     M3 spacing 69, eolKeepOut 56
+4         34          14 min    0.9 h     spacing 19, recheck 12
+5         15          12 min    0.3 h     spacing 10, recheck 5
+6         10          11 min    0.2 h     spacing: M2 1, M3 5, M4 2, M5 1,
+                                          M6 1
+========= =========== ========= ========= ==================================
+
+Passes 5 and 6 (guide tiles) each ended with ten spacing markers, the same
+count on each layer. The
+seventh pass (stubborn tiles) went over the whole die on all 12 threads at
+about 2% a minute.
