@@ -95,9 +95,13 @@ Pass      Violations  Elapsed   CPU time  Kinds left
 5         15          12 min    0.3 h     spacing 10, recheck 5
 6         10          11 min    0.2 h     spacing: M2 1, M3 5, M4 2, M5 1,
                                           M6 1
+7         0           38 min    6.8 h     (stubborn tiles)
 ========= =========== ========= ========= ==================================
 
+Detailed routing took 3 h 22 min and 27.3 CPU hours, and ended with no
+violation and no antenna net; the route stage's check passed (12,736 s
+for the stage, global route included).
+
 Passes 5 and 6 (guide tiles) each ended with ten spacing markers, the same
-count on each layer. The
-seventh pass (stubborn tiles) went over the whole die on all 12 threads at
-about 2% a minute.
+count on each layer. The seventh pass (stubborn tiles) went over the whole
+die on all 12 threads and removed them.
