@@ -105,3 +105,17 @@ for the stage, global route included).
 Passes 5 and 6 (guide tiles) each ended with ten spacing markers, the same
 count on each layer. The seventh pass (stubborn tiles) went over the whole
 die on all 12 threads and removed them.
+
+Final stage (fill, extraction, GDS merged with the partition's, 278 s),
+timed by the flow on its own extraction, HS at the slow corner:
+
+- Setup -48.1 ps (total -853.7 ps), hold -22.5 ps.
+- Flat core insertion 450.0 to 573.9 ps, skew 123.9 ps (limit 100);
+  partition pins 300.9 to 325.7 ps (plan 350); SRAM clock pins 486.0 to
+  498.0 ps; worst clock-pin slew 54.1 ps.
+- The flow's own drop analysis: 0.92% worst case.
+
+Extracted wires moved the tree from its placement estimate: the top's
+registers stayed near 574 ps at the latest while the earliest fell from
+487 to 450 ps, so skew grew from 98.9 to 123.9 ps, and setup fell from
+-6.3 to -48.1 ps.
