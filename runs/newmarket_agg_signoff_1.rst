@@ -119,3 +119,57 @@ Extracted wires moved the tree from its placement estimate: the top's
 registers stayed near 574 ps at the latest while the earliest fell from
 487 to 450 ps, so skew grew from 98.9 to 123.9 ps, and setup fell from
 -6.3 to -48.1 ps.
+
+Top sign-off
+------------
+
+``signoff run signoff/newmarket_agg.toml`` on the final layout, inside
+``make signoff`` (6 cores), with the pending rows of commit e79ecce. It
+printed these verdicts as it went (seconds from its start):
+
+============ ======= ==========================================================
+Check        Result  Figures
+============ ======= ==========================================================
+size         PASS    9 s
+structure    PASS    one latch and two unread inputs, both listed
+placement    PASS
+crossings    PASS    15 items; the entries of kind other are not verified
+design       PASS
+grid         PASS
+equiv        PASS    with scan_en and scan_mode at 0
+lvs          FAIL    wells: 1,192 n-wells reach no tap, from x = 342.468 um,
+                     y = 83 to 91 um; every net traced (no LVS deck for the
+                     kit: metal and vias traced to the cells' pins)
+bench        PASS    26 items
+coverage     PASS
+electrical   FAIL    16 pins over the 0.32 ns transition limit at SS in every
+                     mode; worst _24922_/Y at 0.38 ns
+parasitics   PASS
+corners      PASS
+power        PASS
+macros       PASS
+ir           FAIL    static drop 2.29% on VDD, 2.13% on VSS (limit 2%), at
+                     the tag SRAM u_stage.u_stage_tag0
+slack        open    setup -48.1 ps at SS in HS (43 endpoints, -0.854 ns in
+                     all); hold -18.7 ps at SS, -17.8 ps at FF from
+                     u_lane2/reg_rdata into u_regs.lane_rdata; shift hold
+                     -32.4 ps at FF into u_reg_port.u_request_sync.stages[0]
+clocks       FAIL    every limit met; the pending row for it, written before
+                     the layout existed, is stale and is removed
+constrained  FAIL    8 of the 20 scan_out ports unconstrained in every mode
+exceptions   PASS
+sdc          PASS    40 items
+routing      PASS    after detailed routing with no violation
+rtl          PASS    1,782 s
+============ ======= ==========================================================
+
+A run of ``--only drc,lvs`` on the same files and 6 more cores, started
+alongside it so that the deck's result would be known in time, passed
+drc: no marker beyond the 83,129 in rules that stock blocks break too, on
+189 of the die's 945 windows (the deck's default draw), with every wire,
+via, pin and cell of the database in the GDS. Its lvs repeated the wells
+failure.
+
+The lock check was not applicable in the clean clone, which has no locked
+limits beside it to compare with; the project's own checkout compares
+them in CI.

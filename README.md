@@ -11,19 +11,20 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
 ![Placed top level: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest](runs/newmarket_agg_place.png)
 
-**Status: the lane partition is signed off (SIGNOFF PASS); the top is not.**
-The partition's full sign-off run passes every check (runs/agg_lane_signoff.rst),
-and `make signoff` rebuilt it from a clean clone to the same figures. The
-top is placed, its core tree meets the flat insertion and skew limits on
-placement parasitics, and it is globally routed without overflow. In the
-clean-clone `make signoff` of this record (runs/newmarket_agg_signoff_1.rst),
-the top's detailed routing went from 16,708 violations to 10 in seven
-passes and was in its stubborn-tiles pass when this was written; the top's
-GDS and sign-off are still open, with the known misses in `signoff/pending`.
-Trials of the final stage and of sign-off on the previous global-routed top
-found a stop in the final report, two layout-deck rules broken by the port
-and supply-stack shapes, and misses in the top's sign-off configuration;
-all four are fixed.
+**Status: the lane partition is signed off (SIGNOFF PASS); the top is routed
+and through its first full sign-off run, which it does not pass.** One
+`make signoff` from a clean clone (runs/newmarket_agg_signoff_1.rst) rebuilt
+the lane to SIGNOFF PASS and took the top through detailed routing with no
+violation (3 h 22 min on 12 threads), to its GDS, and through sign-off:
+DRC, equivalence, the bench, crossings, structure and routing pass; the
+top misses setup by 48.1 ps and hold by up to 32.4 ps, 16 pins exceed the
+transition limit, 1,192 n-wells reach no tap (LVS), static drop is 2.29%
+against 2%, and 8 scan outputs are unconstrained. Each miss is in
+`signoff/pending` with its figure. Trials of the final stage and of
+sign-off on the previous global-routed top found a stop in the final
+report, two layout-deck rules broken by the port and supply-stack shapes,
+and misses in the sign-off configuration; all four were fixed before the
+run.
 
 **RTL freeze: commit 412c7f4.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review or a
@@ -42,13 +43,13 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
 | Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top not signed off: after the tree -6.3 ps setup and +6.7 ps hold (slow), -7.5 ps hold (fast) on placement parasitics | lane sign-off, 929bb6b; top first full pass, e79ecce |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -48.1 ps setup (SS), hold -18.7 ps (SS), -17.8 ps (FF), -32.4 ps in shift (FF) | lane sign-off, 929bb6b; top sign-off, first full pass, e79ecce |
 | Lane clock insertion, skew | 350 ps, 80 ps | 256 ps, 16.7 ps | lane sign-off |
 | Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.9 ps, 98.9 ps after the tree (placement parasitics); partition pins up to 370.1 ps (plan 350) | top first full pass, e79ecce |
 | Clock-pin slew at typical | 60 ps | partition 37.7 ps; top not measured at typical (77.3 ps at the slow corner after the tree) | lane sign-off; top first full pass |
 | SLVT share | at most 28% | 0% (LVT and RVT only) | lane sign-off |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top not measured | lane sign-off |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing not finished (10 violations after its seventh pass); the deck's M5.W.3 and M6.W.2 markers found in a trial are fixed | lane sign-off; top first full pass, e79ecce |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 2.29% (VDD), 2.13% (VSS) | lane sign-off; top sign-off, first full pass, e79ecce |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing clean, DRC pass on the deck's 189 windows, LVS fails on 1,192 n-wells without a tap | lane sign-off; top sign-off, first full pass, e79ecce |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane sign-off (bench) |
 | Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125) | check-switch, 412c7f4 |
@@ -67,23 +68,21 @@ corner a session without driving cells; the top's balanced core tree
 floorplan on the partitions' and SRAMs' track grids, and its global route
 without overflow.
 
-What is open: the end of the top's detailed routing, and so its GDS,
-sign-off, the own checks on its final layout, and one `make signoff` from a
-clean checkout carried through the top. In the clean-clone `make signoff`
-of runs/newmarket_agg_signoff_1.rst the router took the top from 16,708
-violations to 10 (metal spacing) in seven passes over about two and a half
-hours on 12 threads; it was still in its stubborn-tiles pass, which went
-over the whole die at about 2% a minute, when the session's time ran out.
-The lane rebuilt to SIGNOFF PASS in the same run. After the tree the top
-misses setup by 6.3 ps at the slow corner and hold by 7.5 ps at the fast
-corner on placement parasitics, its partition pins clock up to 370.1 ps
-against the plan's 350, and its skew of 98.9 ps sits at the limit; these
-stand in `signoff/pending`. Flat timing of an earlier lane netlist with an
-earlier top layout left shift-mode hold misses into the lanes' synchronizer
-first stages (-461 ps), where the lane and core trees both run on
-`scan_clk`; the partition's own constraints drop hold between scan_clk and
-its functional clocks, which the top's flat shift mode does not. They are
-listed here and not excepted.
+What is open: the top's closure to SIGNOFF PASS, and with it passing
+runs of the own checks on its final layout. From the first full pass
+(runs/newmarket_agg_signoff_1.rst): setup (-48.1 ps) and hold (-18.7 ps,
+and -32.4 ps in shift) have no repair after routing yet; the core tree's
+skew grew from 98.9 ps on placement parasitics to 123.9 ps on extracted
+wires in the flow's own timing; 16 pins exceed the transition limit; a
+column of row pieces near x = 342 um has n-wells without a tap; the drop
+at the tag SRAM is 2.29%; 8 scan outputs are unconstrained; the top has no
+recorded figures yet. Flat timing over both levels (own check) misses
+setup by 48.9 ps and hold by 28.9 ps in the functional modes, and hold by
+294.1 ps in shift, where the lane and core trees both run on `scan_clk`:
+the partition's own constraints drop hold between scan_clk and its
+functional clocks, which the top's flat shift mode does not. These are
+listed, not excepted. The whole `make signoff` takes about five and a half
+hours on this machine, more than half of it in the top's detailed routing.
 
 ## Using the repository
 
