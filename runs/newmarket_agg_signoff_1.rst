@@ -173,3 +173,45 @@ failure.
 The lock check was not applicable in the clean clone, which has no locked
 limits beside it to compare with; the project's own checkout compares
 them in CI.
+
+Own checks on the final layouts
+-------------------------------
+
+``make check-own`` ran on both levels' final netlists and sign-off's
+parasitics as soon as the top's sign-off run had written them (into a
+work folder of its own, ``OWN_WORK=build/scripts_early``, beside the
+sign-off run):
+
+======================================= ======= ==========================================
+Check                                   Result  Figures
+======================================= ======= ==========================================
+``check-scan-agg_lane``                 PASS    four chains return the pattern, 72 s
+``check-scan-newmarket_agg``            PASS    all 20 chains (lanes 949, 950, 1,348 and
+                                                1,348 each; top 2,110, 2,110, 2,110 and
+                                                2,107), 4,292 scan_clk cycles, 722 s
+``check-flat-timing``                   FAIL    setup -48.9 ps (HS, slow); hold -28.9 ps
+                                                (HS and LS, slow), -24.4 ps (fast); shift
+                                                hold -294.1 ps (slow), -191.4 ps (fast),
+                                                up to 422 endpoints
+``check-clocks``                        PASS    core tree 574.8 ps, skew 95.0 ps (HS,
+                                                slow; 338.0 ps and 69.7 ps fast); lane
+                                                trees 297.5 to 299.7 ps, skew 25.8 ps;
+                                                clock-pin slew 54.1 ps slow, 45.8 ps fast;
+                                                the SDC sets no clock-path transition
+                                                limit, so none is judged
+``check-vt``                            PASS    0% SLVT at both levels (20,633 and 28,631
+                                                cells)
+``check-four-state``                    PASS
+``check-switch``                        PASS
+``check-floorplan-agg_lane``            PASS
+``check-floorplan-newmarket_agg``       PASS
+======================================= ======= ==========================================
+
+Flat timing's shift-mode misses are the lanes' synchronizer first stages,
+where the lane and core trees both run on scan_clk and the partition's
+own constraints, which drop hold between scan_clk and its functional
+clocks, do not apply; they are listed and not excepted.
+
+The top-level picture (runs/newmarket_agg.png) was drawn from this run's
+final database by the top's image script, at 2,000 pixels, since at 900 the
+viewer draws no standard cell.

@@ -189,7 +189,7 @@ final-newmarket_agg: route-newmarket_agg
 # Picture of the final layout
 image-final-newmarket_agg: final-newmarket_agg
 	@echo "image-final-newmarket_agg: picture of the final layout"
-	@cd $(CURDIR) && AGG_TOP_WORK=$(AGG_TOP_WORK) AGG_TOP_IMAGE_STAGE=6_final AGG_TOP_IMAGE=runs/newmarket_agg.png AGG_TOP_IMAGE_WIDTH=900 \
+	@cd $(CURDIR) && AGG_TOP_WORK=$(AGG_TOP_WORK) AGG_TOP_IMAGE_STAGE=6_final AGG_TOP_IMAGE=runs/newmarket_agg.png AGG_TOP_IMAGE_WIDTH=2000 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(AGG_TOP_DIR)/image.tcl
 
 # Sign-off of the final layout, with the partition views that the layout

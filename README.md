@@ -45,9 +45,9 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
 | Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -48.1 ps setup (SS), hold -18.7 ps (SS), -17.8 ps (FF), -32.4 ps in shift (FF) | lane sign-off, 929bb6b; top sign-off, first full pass, e79ecce |
 | Lane clock insertion, skew | 350 ps, 80 ps | 256 ps, 16.7 ps | lane sign-off |
-| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.9 ps, 98.9 ps after the tree (placement parasitics); partition pins up to 370.1 ps (plan 350) | top first full pass, e79ecce |
-| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top not measured at typical (77.3 ps at the slow corner after the tree) | lane sign-off; top first full pass |
-| SLVT share | at most 28% | 0% (LVT and RVT only) | lane sign-off |
+| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 574.8 ps, 95.0 ps flat on sign-off's extraction (HS, SS); lane trees 298.0 to 299.7 ps, skew 25.8 ps | check-clocks on the first full pass, e79ecce |
+| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top not measured at typical (54.1 ps at the slow corner, 45.8 ps at the fast corner) | lane sign-off; check-clocks on the first full pass |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | check-vt on the first full pass, e79ecce |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 2.29% (VDD), 2.13% (VSS) | lane sign-off; top sign-off, first full pass, e79ecce |
 | DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing clean, DRC pass on the deck's 189 windows, LVS fails on 1,192 n-wells without a tap | lane sign-off; top sign-off, first full pass, e79ecce |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane sign-off (bench) |
@@ -72,17 +72,19 @@ What is open: the top's closure to SIGNOFF PASS, and with it passing
 runs of the own checks on its final layout. From the first full pass
 (runs/newmarket_agg_signoff_1.rst): setup (-48.1 ps) and hold (-18.7 ps,
 and -32.4 ps in shift) have no repair after routing yet; the core tree's
-skew grew from 98.9 ps on placement parasitics to 123.9 ps on extracted
-wires in the flow's own timing; 16 pins exceed the transition limit; a
-column of row pieces near x = 342 um has n-wells without a tap; the drop
+skew read 98.9 ps on placement parasitics and 123.9 ps in the flow's own
+timing on extracted wires, and 95.0 ps (limit 100) in the own clock check
+on sign-off's extraction; 16 pins exceed the transition limit; 1,192
+n-wells reach no tap (LVS); the drop
 at the tag SRAM is 2.29%; 8 scan outputs are unconstrained; the top has no
 recorded figures yet. Flat timing over both levels (own check) misses
 setup by 48.9 ps and hold by 28.9 ps in the functional modes, and hold by
 294.1 ps in shift, where the lane and core trees both run on `scan_clk`:
 the partition's own constraints drop hold between scan_clk and its
 functional clocks, which the top's flat shift mode does not. These are
-listed, not excepted. The whole `make signoff` takes about five and a half
-hours on this machine, more than half of it in the top's detailed routing.
+listed, not excepted. The whole `make signoff` took about five and a half hours
+on this machine to the top's sign-off, more than half of it in the top's
+detailed routing.
 
 ## Using the repository
 
