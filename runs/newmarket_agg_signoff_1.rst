@@ -161,11 +161,33 @@ exceptions   PASS
 sdc          PASS    40 items
 routing      PASS    after detailed routing with no violation
 rtl          PASS    1,782 s
+gatesim      PASS    24 items, 2,526 s
+drc          PASS    no marker beyond the rules that stock blocks break, on
+                     the deck's 189 windows, 3,321 s
+mutants      PASS
+levels       PASS    the partition's run on the same GDS passed
+goals        PASS    throughput 100%, bypass latency 5 cycles
+record       ERROR   runs/signoff.csv has no row for the top
 ============ ======= ==========================================================
 
+Its last line: SIGNOFF FAIL newmarket_agg (not signed off): 22 passed;
+failed: ir, lvs, clocks, electrical, constrained, record; open: slack. The
+run took 56 minutes. The pending rows have since been rewritten from it
+(ir, lvs, electrical, constrained, record and slack listed with this
+run's figures, the stale clocks row removed); no run has been made with
+them yet, so the verdict they lead to is not known from a run.
+
+``make signoff`` was stopped after this step, at 18:12, 5 h 41 min after
+it started: its next step would have drawn the picture, and a make call
+made by hand in that clone beside the run, without the route stage's
+variable, had already made the route stage stale and removed its
+5_route.odb, so the picture step would have routed the top again. The
+final database, GDS and sign-off inputs were untouched; the picture and
+the own checks below were made from them outside ``make signoff``.
+
 A run of ``--only drc,lvs`` on the same files and 6 more cores, started
-alongside it so that the deck's result would be known in time, passed
-drc: no marker beyond the 83,129 in rules that stock blocks break too, on
+alongside it in case the full run did not end in time, passed drc as well:
+no marker beyond the 83,129 in rules that stock blocks break too, on
 189 of the die's 945 windows (the deck's default draw), with every wire,
 via, pin and cell of the database in the GDS. Its lvs repeated the wells
 failure.

@@ -15,8 +15,9 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 and through its first full sign-off run, which it does not pass.** One
 `make signoff` from a clean clone (runs/newmarket_agg_signoff_1.rst) rebuilt
 the lane to SIGNOFF PASS and took the top through detailed routing with no
-violation (3 h 22 min on 12 threads), to its GDS, and through sign-off:
-DRC, equivalence, the bench, crossings, structure and routing pass; the
+violation (3 h 22 min on 12 threads), to its GDS, and through sign-off
+(SIGNOFF FAIL, 22 checks passed): DRC, equivalence, gate-level simulation,
+the bench, mutants, crossings, structure and routing pass; the
 top misses setup by 48.1 ps and hold by up to 32.4 ps, 16 pins exceed the
 transition limit, 1,192 n-wells reach no tap (LVS), static drop is 2.29%
 against 2%, and 8 scan outputs are unconstrained. Each miss is in
@@ -82,8 +83,8 @@ setup by 48.9 ps and hold by 28.9 ps in the functional modes, and hold by
 294.1 ps in shift, where the lane and core trees both run on `scan_clk`:
 the partition's own constraints drop hold between scan_clk and its
 functional clocks, which the top's flat shift mode does not. These are
-listed, not excepted. The whole `make signoff` took about five and a half hours
-on this machine to the top's sign-off, more than half of it in the top's
+listed, not excepted. The whole `make signoff` took 5 h 41 min on this machine to
+the end of the top's sign-off, more than half of it in the top's
 detailed routing.
 
 ## Using the repository
