@@ -7,11 +7,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and the M8/M9 mesh, with the top's supply pins on M9
+#
+# The mesh has a pair of straps every 10.8 um on both layers. At 21.6 um the
+# sign-off drop analysis of the first full pass (run newmarket_agg_signoff_1)
+# read 2.29% on VDD and 2.13% on VSS (limit 2%), at the staging tag SRAM,
+# whose 10.7 mA flowed along the M8 straps to the nearest M9 straps. Rebuilt
+# on that pass's final database and analysed the same way (run
+# newmarket_agg_ir_1), this mesh read 1.33% and 1.28%; M9 alone at 10.8 um
+# read 1.78% on VDD, and M8 alone 1.46%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 
 # Rails under an M8 strap cannot reach M9, so thin M5 straps carry them up

@@ -20,9 +20,12 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup and legalize
+# Repair setup with a margin and legalize. In the first full pass the
+# routed top's slow-corner setup came out 49 ps below this stage's estimate
+# on placement parasitics (+0.9 ps after the tree, -48.1 ps at sign-off),
+# so the repair aims 20 ps above zero and the post-route ECO takes the rest.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 estimate_parasitics -placement
