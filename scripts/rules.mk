@@ -11,18 +11,20 @@ TOP_SPEF ?= build/signoff/newmarket_agg/parasitics/{corner}.spef
 LANE_SCAN_REPORT ?= build/flow/agg_lane/reports/asap7/agg_lane/base/scan_chains.rpt
 TOP_SCAN_REPORT ?= build/flow/newmarket_agg/logs/asap7/newmarket_agg/base/3_3_place_gp.log
 TOP_PLACE_ODB ?= build/flow/newmarket_agg/results/asap7/newmarket_agg/base/3_3_place_gp.odb
+TOP_GDS ?= build/flow/newmarket_agg/results/asap7/newmarket_agg/base/6_final.gds
+CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 OWN_JOBS ?= 4
 
 FLAT_INPUTS = --lane $(LANE_NETLIST) --top $(TOP_NETLIST) --lane-spef '$(LANE_SPEF)' --top-spef '$(TOP_SPEF)' \
   --jobs $(OWN_JOBS)
 
 OWN_CHECKS = check-scan-agg_lane check-scan-newmarket_agg check-flat-timing check-clocks check-vt \
-  check-four-state check-switch check-floorplan-agg_lane check-floorplan-newmarket_agg
+  check-four-state check-switch check-floorplan-agg_lane check-floorplan-newmarket_agg check-wells
 OWN_SELFTESTS = selftest-scan selftest-flat-timing selftest-clocks selftest-vt \
-  selftest-four-state selftest-switch selftest-floorplan
+  selftest-four-state selftest-switch selftest-floorplan selftest-wells
 
-.PHONY: check-scan-agg_lane check-scan-newmarket_agg check-flat-timing check-clocks check-vt \
-  selftest-scan selftest-flat-timing selftest-clocks selftest-vt check-own selftest-own clean-own
+.PHONY: check-scan-agg_lane check-scan-newmarket_agg check-flat-timing check-clocks check-vt check-wells \
+  selftest-scan selftest-flat-timing selftest-clocks selftest-vt selftest-wells check-own selftest-own clean-own
 
 # Scan shift through every chain
 check-scan-agg_lane:
@@ -45,6 +47,14 @@ check-vt:
 	$(OWN_PYTHON) scripts/vt_share.py --agg_lane $(LANE_NETLIST) --newmarket_agg $(TOP_NETLIST) \
 	  --work $(OWN_WORK)/vt_share
 
+# N-well taps of the top's GDS, the partitions' own taps included. This
+# stands in for sign-off's lvs wells item, which takes tap cells only from
+# the masters that the top's database instantiates, so that the partitions'
+# TAPCELL_ASAP7_75t_L cells count as no taps there.
+check-wells:
+	$(OWN_PYTHON) scripts/well_taps.py --gds $(TOP_GDS) --top newmarket_agg \
+	  $(addprefix --lef ,$(CELL_LEFS)) --report $(OWN_WORK)/well_taps/newmarket_agg.rpt
+
 # Each check on a deliberately broken input, which it must reject
 SELFTEST_INPUTS = --lane $(LANE_NETLIST) --top $(TOP_NETLIST)
 
@@ -62,6 +72,10 @@ selftest-clocks:
 
 selftest-vt:
 	$(OWN_PYTHON) scripts/selftest.py vt $(SELFTEST_INPUTS) --work $(OWN_WORK)/selftest_vt
+
+selftest-wells:
+	$(OWN_PYTHON) scripts/selftest.py wells --gds $(TOP_GDS) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --work $(OWN_WORK)/selftest_wells
 
 # Run every check one after another, then list the verdicts. The top's
 # floorplan check gets the top's database, since ci.mk defaults to the lane's.

@@ -49,12 +49,14 @@ def break_netlist(name, script, inputs, broken, work):
 
 def main():
     parser = argparse.ArgumentParser(description="Run an own check on a deliberately broken input")
-    parser.add_argument("name", choices=("scan", "flat-timing", "clocks", "vt"))
+    parser.add_argument("name", choices=("scan", "flat-timing", "clocks", "vt", "wells"))
     parser.add_argument("--lane", default=str(flat_setup.default_netlist("agg_lane")))
     parser.add_argument("--top", default=str(flat_setup.default_netlist("newmarket_agg")))
     parser.add_argument("--lane-spef", default=None)
     parser.add_argument("--top-spef", default=None)
     parser.add_argument("--report", default=str(ROOT / "build/flow/agg_lane/reports/asap7/agg_lane/base/scan_chains.rpt"))
+    parser.add_argument("--gds", default=str(ROOT / "build/flow/newmarket_agg/results/asap7/newmarket_agg/base/6_final.gds"))
+    parser.add_argument("--lef", action="append", default=[], help="a LEF file of the cells, for wells (repeat)")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     name = arguments.name
@@ -63,7 +65,7 @@ def main():
     work.mkdir(parents=True)
 
     # Netlists given as databases are written out first
-    lane = flat_setup.netlist_of(arguments.lane, work, "agg_lane", f"selftest-{name}")
+    lane = None if name == "wells" else flat_setup.netlist_of(arguments.lane, work, "agg_lane", f"selftest-{name}")
     spef = []
     for option in ("lane_spef", "top_spef"):
         value = getattr(arguments, option)
@@ -94,6 +96,12 @@ def main():
         command = [sys.executable, scripts / "clock_tree.py", "--lane", broken, "--top", arguments.top, *spef,
                    "--modes", "hs", "--corners", "slow", "--work", work / "check"]
         wanted = r"FAIL .*u_lane\d/\S+ drives \d+ clock pins .* no built tree"
+    elif name == "wells":
+        broken = work / "newmarket_agg_broken.gds"
+        break_netlist(name, CASES / "well_taps_break.py", [arguments.gds], broken, work)
+        command = [sys.executable, scripts / "well_taps.py", "--gds", broken, "--top", "newmarket_agg",
+                   *[part for lef in arguments.lef for part in ("--lef", lef)], "--report", work / "check.rpt"]
+        wanted = r"FAIL \d+ of \d+ n-wells under logic cells reach no tap"
     else:
         broken = work / "agg_lane_broken.v"
         break_netlist(name, CASES / "vt_share_break.py", [lane], broken, work)
