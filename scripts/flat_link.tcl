@@ -100,5 +100,6 @@ set ::flat_hierarchy 1
 set start [clock milliseconds]
 cd $::env(FLAT_ROOT)
 source $::env(FLAT_SDC)
+source [file join $::env(FLAT_ROOT) constraints flat_newmarket_agg.tcl]
 set_propagated_clock [all_clocks]
-flat::say "read $::env(FLAT_SDC) in [flat::elapsed $start]"
+flat::say "read $::env(FLAT_SDC) and the flat exceptions in [flat::elapsed $start]"

@@ -19,12 +19,14 @@ FLAT_INPUTS = --lane $(LANE_NETLIST) --top $(TOP_NETLIST) --lane-spef '$(LANE_SP
   --jobs $(OWN_JOBS)
 
 OWN_CHECKS = check-scan-agg_lane check-scan-newmarket_agg check-flat-timing check-clocks check-vt \
-  check-four-state check-switch check-floorplan-agg_lane check-floorplan-newmarket_agg check-wells
+  check-four-state check-switch check-floorplan-agg_lane check-floorplan-newmarket_agg check-wells \
+  check-shift-cuts
 OWN_SELFTESTS = selftest-scan selftest-flat-timing selftest-clocks selftest-vt \
-  selftest-four-state selftest-switch selftest-floorplan selftest-wells
+  selftest-four-state selftest-switch selftest-floorplan selftest-wells selftest-shift-cuts
 
 .PHONY: check-scan-agg_lane check-scan-newmarket_agg check-flat-timing check-clocks check-vt check-wells \
-  selftest-scan selftest-flat-timing selftest-clocks selftest-vt selftest-wells check-own selftest-own clean-own
+  check-shift-cuts selftest-scan selftest-flat-timing selftest-clocks selftest-vt selftest-wells \
+  selftest-shift-cuts check-own selftest-own clean-own
 
 # Scan shift through every chain
 check-scan-agg_lane:
@@ -46,6 +48,11 @@ check-clocks:
 check-vt:
 	$(OWN_PYTHON) scripts/vt_share.py --agg_lane $(LANE_NETLIST) --newmarket_agg $(TOP_NETLIST) \
 	  --work $(OWN_WORK)/vt_share
+
+# Proof that the flat shift-mode hold exceptions (constraints/flat_newmarket_agg.tcl)
+# change no scan chain
+check-shift-cuts:
+	$(OWN_PYTHON) scripts/shift_cuts.py --lane $(LANE_NETLIST) --top $(TOP_NETLIST) --work $(OWN_WORK)/shift_cuts
 
 # N-well taps of the top's GDS, the partitions' own taps included. This
 # stands in for sign-off's lvs wells item, which takes tap cells only from
@@ -72,6 +79,9 @@ selftest-clocks:
 
 selftest-vt:
 	$(OWN_PYTHON) scripts/selftest.py vt $(SELFTEST_INPUTS) --work $(OWN_WORK)/selftest_vt
+
+selftest-shift-cuts:
+	$(OWN_PYTHON) scripts/selftest.py shift-cuts $(SELFTEST_INPUTS) --work $(OWN_WORK)/selftest_shift_cuts
 
 selftest-wells:
 	$(OWN_PYTHON) scripts/selftest.py wells --gds $(TOP_GDS) $(addprefix --lef ,$(CELL_LEFS)) \

@@ -49,7 +49,7 @@ def break_netlist(name, script, inputs, broken, work):
 
 def main():
     parser = argparse.ArgumentParser(description="Run an own check on a deliberately broken input")
-    parser.add_argument("name", choices=("scan", "flat-timing", "clocks", "vt", "wells"))
+    parser.add_argument("name", choices=("scan", "flat-timing", "clocks", "vt", "wells", "shift-cuts"))
     parser.add_argument("--lane", default=str(flat_setup.default_netlist("agg_lane")))
     parser.add_argument("--top", default=str(flat_setup.default_netlist("newmarket_agg")))
     parser.add_argument("--lane-spef", default=None)
@@ -96,6 +96,12 @@ def main():
         command = [sys.executable, scripts / "clock_tree.py", "--lane", broken, "--top", arguments.top, *spef,
                    "--modes", "hs", "--corners", "slow", "--work", work / "check"]
         wanted = r"FAIL .*u_lane\d/\S+ drives \d+ clock pins .* no built tree"
+    elif name == "shift-cuts":
+        broken = work / "agg_lane_broken.v"
+        break_netlist(name, CASES / "shift_cuts_break.py", [lane], broken, work)
+        command = [sys.executable, scripts / "shift_cuts.py", "--lane", broken, "--top", arguments.top,
+                   "--work", work / "check"]
+        wanted = r"FAIL \S+stages\[0\]\S* reaches \S+/SI "
     elif name == "wells":
         broken = work / "newmarket_agg_broken.gds"
         break_netlist(name, CASES / "well_taps_break.py", [arguments.gds], broken, work)
