@@ -22,7 +22,7 @@ AGG_TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) $(wildcard constraints/newmarket_ag
 
 .PHONY: synth-newmarket_agg floorplan-newmarket_agg place-newmarket_agg \
   timing-newmarket_agg image-newmarket_agg cts-newmarket_agg route-newmarket_agg \
-  eco-newmarket_agg final-newmarket_agg clean-newmarket_agg \
+  final-newmarket_agg clean-newmarket_agg \
   lane-views-newmarket_agg image-final-newmarket_agg signoff-newmarket_agg
 
 # Run-time files
@@ -112,10 +112,9 @@ AGG_TOP_CTS_INPUTS = $(AGG_TOP_RESULTS)/3_place.odb $(AGG_TOP_RESULTS)/3_place.s
   $(AGG_TOP_BACKEND) $(AGG_TOP_DIR)/config.mk $(AGG_TOP_DIR)/pre_cts.tcl $(AGG_TOP_DIR)/post_cts.tcl $(AGG_TOP_DIR)/gated_clocks.tcl $(AGG_TOP_DIR)/port_clocks.tcl $(AGG_TOP_DIR)/repair_slow.tcl \
   flow/common/sram_clocks.tcl $(wildcard constraints/newmarket_agg*) \
   $(addprefix $(AGG_TOP_VIEWS)/,$(AGG_TOP_LANE_FILES))
-AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/cts $(AGG_TOP_DIR)/post_grt.tcl $(AGG_TOP_DIR)/stage_timing.tcl flow/common/gate.py
-AGG_TOP_ECO_INPUTS = $(AGG_TOP_STAMPS)/route $(AGG_TOP_DIR)/eco.tcl $(wildcard constraints/newmarket_agg*) \
-  flow/common/route_count.py $(addprefix $(AGG_TOP_VIEWS)/,$(AGG_TOP_LANE_FILES))
-AGG_TOP_FINAL_INPUTS = $(AGG_TOP_STAMPS)/eco $(AGG_TOP_DIR)/final_rc.tcl
+AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/cts $(AGG_TOP_DIR)/post_grt.tcl $(AGG_TOP_DIR)/stage_timing.tcl flow/common/gate.py \
+  $(AGG_TOP_DIR)/repair_rounds.tcl
+AGG_TOP_FINAL_INPUTS = $(AGG_TOP_STAMPS)/route $(AGG_TOP_DIR)/final_rc.tcl
 AGG_TOP_SIGNOFF_INPUTS = $(AGG_TOP_STAMPS)/final $(wildcard signoff/newmarket_agg*.toml) signoff/pending
 
 # Partition views: the partition flow's own once they are newer than its
@@ -157,11 +156,56 @@ AGG_TOP_ROUTE_ANYWAY ?= 0
 # since the stage hashes its command.
 AGG_TOP_ROUTE_THREADS = 12
 
+# Repair rounds between global and detailed routing
+#
+# Each round (corner:mode:steps) repairs the global-routed top at one corner
+# in one mode on global-route parasitics, legalizes the new and resized cells
+# with the others locked, and routes the touched nets globally again
+# (repair_rounds.tcl). Slew, capacitance, setup and hold at the slow corner
+# in HS first; then hold at the fast corner in HS and in shift, where the
+# clock-tree stage's repair, which times HS alone, never looked; then the
+# slow corner again, since the fast rounds' delay cells see no slow-corner
+# setup directly. The margins cover what the first full pass lost between
+# placement parasitics and extracted wires (49 ps of setup, 25 ps of hold
+# at the slow corner). Hold is mended by delay cells in front of the
+# endpoints; at the slow corner repair_timing -hold goes first. A delay
+# cell goes in only where slow-corner setup keeps the guard to spare: at the
+# slow corner 60 ps of the timer's slack before the cell; at the fast corner
+# 20 ps after the cell's cost of 50 ps is taken from the slack that the slow
+# round measured. What the fast rounds in HS leave (endpoints with too
+# little slow-corner setup slack, the registers behind isp_ready) the last
+# slow round mends with delay cells on the branch of the shortest path that
+# has the setup slack, about 12 ps each at the fast corner. The rounds write
+# 5_1_grt.odb anew, which detailed routing reads, and keep the global route
+# as it was in 5_1_grt_unrepaired.odb.
+AGG_TOP_REPAIR_ROUNDS = slow:hs:design+setup+hold fast:hs:hold fast:shift:hold slow:hs:design+setup+hold
+AGG_TOP_REPAIR_SETUP_MARGIN_PS = 25
+AGG_TOP_REPAIR_HOLD_MARGIN_PS = 15
+agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1_grt_unrepaired.odb && \
+  rm -f $(AGG_TOP_REPORTS)/repair_*.rpt $(AGG_TOP_REPORTS)/repair_slow_slack.txt $(AGG_TOP_REPORTS)/repair_fast_left.txt && \
+  input=$(AGG_TOP_RESULTS)/5_1_grt_unrepaired.odb && round=0 && \
+  for spec in $(AGG_TOP_REPAIR_ROUNDS); do \
+    round=$$((round + 1)) && IFS=: read corner mode steps <<< "$$spec" && \
+    output=$(AGG_TOP_RESULTS)/5_1_grt_repair_$$round.odb && \
+    echo "route-newmarket_agg: repair round $$round, $$mode at the $$corner corner: $${steps//+/ }" && \
+    $(AGG_TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/repair_rounds.tcl \
+      RUN_LOG_NAME_STEM=5_1_grt_repair_$$round REPAIR_IN=$$input REPAIR_OUT=$$output \
+      REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_STEPS="$${steps//+/ }" \
+      REPAIR_SETUP_MARGIN_PS=$(AGG_TOP_REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_MARGIN_PS=$(AGG_TOP_REPAIR_HOLD_MARGIN_PS) \
+      REPAIR_HOLD_GUARD_PS=$$(test $$corner = slow && echo 60 || echo 20) REPAIR_HOLD_COST_PS=50 \
+      REPAIR_FAST_CELL_PS=12 REPAIR_SLACK_FILE=$(AGG_TOP_REPORTS)/repair_slow_slack.txt \
+      REPAIR_LEFT_FILE=$(AGG_TOP_REPORTS)/repair_fast_left.txt \
+      REPAIR_REPORT=$(AGG_TOP_REPORTS)/repair_$$round.rpt > /dev/null && \
+    sed "s/^/route-newmarket_agg: /" $(AGG_TOP_REPORTS)/repair_$$round.rpt && \
+    input=$$output || exit 1; \
+  done && cp $$input $(AGG_TOP_RESULTS)/5_1_grt.odb &&
+
 route-newmarket_agg: cts-newmarket_agg
 	@$(STAGE) route-newmarket_agg $(AGG_TOP_STAMPS)/route $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_ROUTE_INPUTS) -- \
 	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_*.odb $(AGG_TOP_REPORTS)/grt_timing.rpt $(AGG_TOP_REPORTS)/gate_*route.rpt \
 	      $(AGG_TOP_REPORTS)/timing_grt_*.rpt && \
 	    $(AGG_TOP_BACKEND_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt && \
+	    $(agg_top_repair_rounds) \
 	    echo "route-newmarket_agg: checking global route before detailed route" && \
 	    $(call agg_top_timing,grt,$(AGG_TOP_RESULTS)/5_1_grt.odb,hs,slow) \
 	    $(call agg_top_timing,grt,$(AGG_TOP_RESULTS)/5_1_grt.odb,hs,fast) \
@@ -178,64 +222,14 @@ route-newmarket_agg: cts-newmarket_agg
 	      { test $(AGG_TOP_ROUTE_ANYWAY) = 1 && test -s $(AGG_TOP_RESULTS)/5_route.odb && \
 	        echo "route-newmarket_agg: detailed routing left violations (gate_detail_route.rpt); going on to the GDS for a full pass, where sign-off lists them"; }'
 
-# Post-route ECO
-#
-# Each round (corner:mode:steps) repairs the routed top at one corner in one
-# mode, legalizes the new and resized cells with the others locked, and
-# opens and globally routes the nets that they touch (eco.tcl). The last
-# round then routes the open nets in detail and extracts again. Slew, capacitance,
-# setup and hold at the slow corner in HS first; then hold at the fast corner
-# in HS and in shift, where the flow's repair, which times HS alone, never
-# looked; then setup and hold at the slow corner again, since the fast
-# rounds' delay cells see no slow-corner setup directly. The margin is the
-# slack that each repair aims for. Hold is mended by delay cells in front of
-# the endpoints; at the slow corner repair_timing -hold goes first. A delay
-# cell goes in only where slow-corner setup keeps the guard to spare: at the
-# slow corner 60 ps of the timer's slack before the cell; at the fast corner
-# 20 ps after the cell's cost of 50 ps is taken from the slack that the
-# slow round measured. What the fast rounds in HS leave (endpoints with too
-# little slow-corner setup slack, the registers behind isp_ready) the last
-# slow round mends with delay cells on the branch of the shortest path that
-# has the setup slack, about 12 ps each at the fast corner.
-AGG_TOP_ECO_ROUNDS = slow:hs:design+setup+hold fast:hs:hold fast:shift:hold slow:hs:design+setup+hold
-AGG_TOP_ECO_MARGIN_PS = 5
-AGG_TOP_ECO_THREADS = 12
-
-eco-newmarket_agg: route-newmarket_agg
-	@$(STAGE) eco-newmarket_agg $(AGG_TOP_STAMPS)/eco $(AGG_TOP_RESULTS)/5_4_eco.odb $(AGG_TOP_ECO_INPUTS) -- \
-	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_4_*.odb $(AGG_TOP_REPORTS)/eco_*.rpt $(AGG_TOP_REPORTS)/gate_eco_*.rpt \
-	      $(AGG_TOP_REPORTS)/eco_slow_slack.txt $(AGG_TOP_REPORTS)/eco_fast_left.txt && \
-	    input=$(AGG_TOP_RESULTS)/5_route.odb && round=0 && last=$(words $(AGG_TOP_ECO_ROUNDS)) && \
-	    for spec in $(AGG_TOP_ECO_ROUNDS); do \
-	      round=$$((round + 1)) && IFS=: read corner mode steps <<< "$$spec" && \
-	      output=$(AGG_TOP_RESULTS)/5_4_eco_$$round.odb && \
-	      echo "eco-newmarket_agg: round $$round, $$mode at the $$corner corner: $${steps//+/ }" && \
-	      $(AGG_TOP_BACKEND_ORFS) NUM_CORES=$(AGG_TOP_ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/eco.tcl \
-	        RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_IN=$$input ECO_OUT=$$output ECO_MODE=$$mode ECO_CORNER=$$corner \
-	        ECO_STEPS="$${steps//+/ }" ECO_MARGIN_PS=$(AGG_TOP_ECO_MARGIN_PS) ECO_ROUTE=$$(test $$round = $$last && echo 1 || echo 0) \
-	        ECO_HOLD_GUARD_PS=$$(test $$corner = slow && echo 60 || echo 20) ECO_HOLD_COST_PS=50 \
-	        ECO_SLACK_FILE=$(AGG_TOP_REPORTS)/eco_slow_slack.txt ECO_LEFT_FILE=$(AGG_TOP_REPORTS)/eco_fast_left.txt \
-	        ECO_FAST_CELL_PS=12 \
-	        ECO_REPORT=$(AGG_TOP_REPORTS)/eco_$$round.rpt > /dev/null && \
-	      sed "s/^/eco-newmarket_agg: /" $(AGG_TOP_REPORTS)/eco_$$round.rpt && \
-	      { test $$round != $$last || $(AGG_TOP_PYTHON) flow/common/route_count.py $(AGG_TOP_LOGS)/5_4_eco_$$round.log \
-	          --report $(AGG_TOP_REPORTS)/gate_eco_$$round.rpt || \
-	        { test $(AGG_TOP_ROUTE_ANYWAY) = 1 && \
-	          echo "eco-newmarket_agg: round $$round left routing violations (gate_eco_$$round.rpt); going on for a full pass, where sign-off lists them"; }; } && \
-	      input=$$output || exit 1; \
-	    done && cp $$input $(AGG_TOP_RESULTS)/5_4_eco.odb'
-
-# Fill, final report and GDS, merged with the partition's GDS. The ECO's
-# database, which has its fill, stands for the fill step's (ORFS copies the
-# routed database there when no density fill is set).
-final-newmarket_agg: eco-newmarket_agg
+# Fill, final report and GDS, merged with the partition's GDS
+final-newmarket_agg: route-newmarket_agg
 	@test -s $(CURDIR)/build/flow/agg_lane/results/asap7/agg_lane/base/6_final.gds || \
 	  { echo "final-newmarket_agg: the partition has no GDS yet"; exit 1; }
 	@$(STAGE) final-newmarket_agg $(AGG_TOP_STAMPS)/final $(AGG_TOP_RESULTS)/6_final.gds $(AGG_TOP_FINAL_INPUTS) \
 	  $(CURDIR)/build/flow/agg_lane/results/asap7/agg_lane/base/6_final.gds -- \
 	  bash -c 'rm -f $(AGG_TOP_RESULTS)/6_* && \
-	    cp $(AGG_TOP_RESULTS)/5_4_eco.odb $(AGG_TOP_RESULTS)/6_1_fill.odb && \
-	    $(AGG_TOP_BACKEND_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	    $(AGG_TOP_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	    $(call agg_top_timing,final,$(AGG_TOP_RESULTS)/6_final.odb,hs,slow,$(AGG_TOP_RESULTS)/6_final.spef) true'
 
 # Picture of the final layout

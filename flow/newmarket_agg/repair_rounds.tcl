@@ -1,38 +1,39 @@
-# Newmarket-AGG top post-route ECO round
+# Newmarket-AGG top repair rounds after global routing
 #
-# One round repairs the routed top in one mode at one corner:
+# One round repairs the global-routed top in one mode at one corner, on
+# global-route parasitics:
 #  1. load the corner, with the partition's view of the mode, and the mode's
-#     constraints; extract the nets that have wires, while nets that an
-#     earlier round left without wires keep the placement estimate;
-#  2. take out the fill cells, repair what ECO_STEPS names (design: slew and
-#     capacitance; setup; hold), and legalize the new and resized cells with
-#     every other cell locked;
-#  3. destroy the wires of every net whose pins changed or moved, and route
-#     those nets globally, which leaves their guides in the database.
-# The last round (ECO_ROUTE = 1) then routes every net without wires in
-# detail, puts the fill cells back and extracts again to report the result.
-# Detailed routing walks the whole die however few nets are open (about
-# 5 CPU hours for the top), so the rounds before it leave their nets open.
-# Each round loads one corner, since with several loaded a generated clock's
-# latency mixes them, and one mode, since the port budgets' reference pins
-# keep a second mode's constraints out of a session.
+#     constraints;
+#  2. repair what REPAIR_STEPS names (design: slew and capacitance; setup;
+#     hold), and legalize the new and resized cells with every other cell
+#     locked;
+#  3. route the touched nets globally again, and report the round's result.
+# Detailed routing follows the last round. The rounds aim above zero by the
+# margins, since the first full pass lost up to 49 ps of setup and 25 ps of
+# hold between placement parasitics and extracted wires. They run before
+# detailed routing because on the routed top, the incremental detailed
+# route after a post-route repair did not converge (run
+# newmarket_agg_eco_1). Each round loads one corner, since with several
+# loaded a generated clock's latency mixes them, and one mode, since the
+# port budgets' reference pins keep a second mode's constraints out of a
+# session.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "eco.tcl: $name is not set"
+    error "repair_rounds.tcl: $name is not set"
   }
   return $::env($name)
 }
 
-set mode [setting ECO_MODE]
-set corner [setting ECO_CORNER]
-set steps [setting ECO_STEPS]
-set report_file [setting ECO_REPORT]
-set margin_ps [setting ECO_MARGIN_PS]
-set route [setting ECO_ROUTE]
+set mode [setting REPAIR_MODE]
+set corner [setting REPAIR_CORNER]
+set steps [setting REPAIR_STEPS]
+set report_file [setting REPAIR_REPORT]
+set setup_margin_ps [setting REPAIR_SETUP_MARGIN_PS]
+set hold_margin_ps [setting REPAIR_HOLD_MARGIN_PS]
 foreach step $steps {
   if {$step ni {design setup hold}} {
-    error "eco.tcl: unknown step $step in ECO_STEPS"
+    error "repair_rounds.tcl: unknown step $step in REPAIR_STEPS"
   }
 }
 
@@ -44,7 +45,7 @@ foreach lib [setting [string toupper $corner]_LIB_FILES] {
   }
   read_liberty $lib
 }
-read_db [setting ECO_IN]
+read_db [setting REPAIR_IN]
 set block [ord::get_db_block]
 if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
   source $::env(FASTROUTE_TCL)
@@ -59,18 +60,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# Extract the routed nets, as the final report does. The placement estimate
-# comes first, so that the resizer estimates the nets that it changes; the
-# extracted parasitics then replace it on every routed net.
-proc extract {name} {
-  estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join [file dirname $::env(ECO_OUT)] $name.spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-}
+# Global-route parasitics, from the guides in the database
+estimate_parasitics -global_routing
 
 # Timing figures of the loaded corner and mode
 set units [sta::unit_scale time]
@@ -83,10 +74,9 @@ proc figures {} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-set round "eco $mode $corner ($steps)"
-extract eco_before
+set round "$mode $corner ($steps)"
 set before [figures]
-puts "eco: $round before: $before"
+puts "repair: $round before: $before"
 
 # Cells and connections before the repair
 proc snapshot {} {
@@ -111,16 +101,6 @@ proc snapshot {} {
   return [list $insts $nets]
 }
 
-# Take out the fill cells, which the legalizer would otherwise have to move
-set fill_masters $::env(FILL_CELLS)
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_masters} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "eco: removed $removed fill cells"
 lassign [snapshot] insts_before nets_before
 
 # The pin of a name as the timer's reports print it. The name as printed
@@ -133,7 +113,7 @@ proc pin_named {name} {
     set pins [get_pins -quiet $escaped]
   }
   if {[llength $pins] != 1} {
-    error "eco.tcl: the report's pin $name matches [llength $pins] pins"
+    error "repair_rounds.tcl: the report's pin $name matches [llength $pins] pins"
   }
   return [lindex $pins 0]
 }
@@ -164,7 +144,7 @@ proc report_endpoints {path_delay slack_max} {
 # zero, which the slow rounds write and the fast rounds read and lower by
 # each delay cell that they add. An endpoint that the file does not name
 # has 300 ps or more.
-set slack_file [setting ECO_SLACK_FILE]
+set slack_file [setting REPAIR_SLACK_FILE]
 set slow_slacks {}
 if {[file exists $slack_file]} {
   set in [open $slack_file]
@@ -175,7 +155,7 @@ if {[file exists $slack_file]} {
   }
   close $in
 } elseif {$corner ne "slow"} {
-  error "eco.tcl: no slow-corner slacks in $slack_file; a slow round comes first"
+  error "repair_rounds.tcl: no slow-corner slacks in $slack_file; a slow round comes first"
 }
 proc write_slow_slacks {} {
   set out [open $::slack_file w]
@@ -200,7 +180,7 @@ proc hold_cells {margin_ps guard_ps cost_ps} {
     foreach entry [report_endpoints min $margin_ps] {
       lassign $entry pin name hold
       if {$pin eq ""} {
-        puts "eco: hold at port $name left: hold slack $hold ps"
+        puts "repair: hold at port $name left: hold slack $hold ps"
         continue
       }
       if {$::corner eq "slow"} {
@@ -211,11 +191,11 @@ proc hold_cells {margin_ps guard_ps cost_ps} {
         set room [expr {$setup - $cost_ps}]
       }
       if {$room < $guard_ps} {
-        puts "eco: hold at $name left: hold slack $hold ps, slow-corner setup slack $setup ps"
+        puts "repair: hold at $name left: hold slack $hold ps, slow-corner setup slack $setup ps"
         dict set ::hold_left $name $hold
         continue
       }
-      set tag "eco_${::mode}_${::corner}_hold[incr ::hold_cell_count]"
+      set tag "repair_${::mode}_${::corner}_hold[incr ::hold_cell_count]"
       insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -load_pins $pin \
         -buffer_name $tag -net_name ${tag}_net
       if {$::corner ne "slow"} {
@@ -223,7 +203,7 @@ proc hold_cells {margin_ps guard_ps cost_ps} {
       }
       incr found
     }
-    puts "eco: hold pass $pass put delay cells before $found pins"
+    puts "repair: hold pass $pass put delay cells before $found pins"
     incr added $found
     if {$found == 0} {
       break
@@ -272,13 +252,13 @@ proc branch_cells {margin_ps guard_ps fast_ps} {
         }
       }
       if {$chosen eq ""} {
-        puts "eco: fast-corner hold at $name left: no pin on its shortest path keeps $guard_ps ps of slow-corner setup"
+        puts "repair: fast-corner hold at $name left: no pin on its shortest path keeps $guard_ps ps of slow-corner setup"
         break
       }
-      set tag "eco_${::mode}_${::corner}_branch[incr ::hold_cell_count]"
+      set tag "repair_${::mode}_${::corner}_branch[incr ::hold_cell_count]"
       insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -load_pins $chosen \
         -buffer_name $tag -net_name ${tag}_net
-      puts "eco: fast-corner hold at $name: delay cell before [get_full_name $chosen]"
+      puts "repair: fast-corner hold at $name: delay cell before [get_full_name $chosen]"
       incr added
     }
   }
@@ -286,7 +266,7 @@ proc branch_cells {margin_ps guard_ps fast_ps} {
 }
 
 # The fast rounds' misses in HS that the next slow round mends
-set left_file [setting ECO_LEFT_FILE]
+set left_file [setting REPAIR_LEFT_FILE]
 set fast_left {}
 if {[file exists $left_file]} {
   set in [open $left_file]
@@ -298,22 +278,25 @@ if {[file exists $left_file]} {
   close $in
 }
 
-# Repair
+# Repair. The legalizer is set up first, since insert_buffer legalizes each
+# new cell through it and stopped on an unset legalizer (SIGFPE in
+# Opendp::pointOffMacro) in a round without repair_timing; the placement is
+# legal, so nothing moves.
+detailed_placement
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
-set margin [expr {$margin_ps * $units}]
-set hold_guard_ps [setting ECO_HOLD_GUARD_PS]
-set hold_cost_ps [setting ECO_HOLD_COST_PS]
+set hold_guard_ps [setting REPAIR_HOLD_GUARD_PS]
+set hold_cost_ps [setting REPAIR_HOLD_COST_PS]
 foreach step $steps {
   switch $step {
     design { repair_design }
-    setup { repair_timing -setup -setup_margin $margin }
+    setup { repair_timing -setup -setup_margin [expr {$setup_margin_ps * $units}] }
     hold {
       if {$corner eq "slow"} {
-        repair_timing -hold -hold_margin $margin
+        repair_timing -hold -hold_margin [expr {$hold_margin_ps * $units}]
       }
-      hold_cells $margin_ps $hold_guard_ps $hold_cost_ps
+      hold_cells $hold_margin_ps $hold_guard_ps $hold_cost_ps
     }
   }
 }
@@ -321,7 +304,7 @@ foreach step $steps {
 # A slow round mends what the fast rounds in HS left; a fast round in HS
 # hands its misses on
 if {$corner eq "slow" && $mode eq "hs" && "hold" in $steps && [dict size $fast_left]} {
-  branch_cells $margin_ps $hold_guard_ps [setting ECO_FAST_CELL_PS]
+  branch_cells $hold_margin_ps $hold_guard_ps [setting REPAIR_FAST_CELL_PS]
   set fast_left {}
 } elseif {$corner ne "slow" && $mode eq "hs"} {
   set fast_left [dict merge $fast_left $::hold_left]
@@ -338,7 +321,7 @@ if {$corner eq "slow" && $mode eq "hs"} {
   foreach entry [report_endpoints max 300] {
     dict set slow_slacks [lindex $entry 1] [lindex $entry 2]
   }
-  puts "eco: [dict size $slow_slacks] endpoints within 300 ps of setup at the slow corner"
+  puts "repair: [dict size $slow_slacks] endpoints within 300 ps of setup at the slow corner"
 }
 write_slow_slacks
 
@@ -360,9 +343,8 @@ foreach inst $locked {
 }
 global_connect
 
-# Nets whose pins changed or moved lose their wires and are routed again
+# Count the changes
 lassign [snapshot] insts_after nets_after
-set touched {}
 set new_cells 0
 set changed_cells 0
 dict for {name place} $insts_after {
@@ -370,28 +352,6 @@ dict for {name place} $insts_after {
     incr new_cells
   } elseif {[dict get $insts_before $name] ne $place} {
     incr changed_cells
-  } else {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set rewired 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
   }
 }
 set removed_cells 0
@@ -400,43 +360,17 @@ foreach name [dict keys $insts_before] {
     incr removed_cells
   }
 }
-puts "eco: $new_cells new cells, $changed_cells resized or moved, $removed_cells removed; [dict size $touched] nets to route, $rewired of them had wires"
+puts "repair: $new_cells new cells, $changed_cells resized or moved, $removed_cells removed"
 
-# Route the touched nets globally; their guides stay in the database
+# Route the touched nets globally again, and report the round's result
 global_route -end_incremental
-set out [open $report_file w]
-puts $out "round mode $mode corner $corner steps {$steps} margin_ps $margin_ps"
-puts $out "before $before"
-puts $out "cells new $new_cells changed $changed_cells removed $removed_cells nets_opened [dict size $touched]"
-if {!$route} {
-  close $out
-  write_db [setting ECO_OUT]
-  exit
-}
-
-# Last round: route every open net in detail
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
-  }
-}
-puts "eco: $open_nets nets to route in detail"
-set drt_args [list -output_drc [file rootname $report_file]_drc.rpt -verbose 1]
-detailed_route {*}$drt_args
-set antennas [check_antennas]
-
-# Fill again and connect the new cells' supplies
-filler_placement $fill_masters
-global_connect
-check_placement
-write_db [setting ECO_OUT]
-
-# The result on the new wires
-extract eco_after
+estimate_parasitics -global_routing
 set after [figures]
-puts "eco: $round after: $after"
-puts $out "routed_in_detail $open_nets"
+puts "repair: $round after: $after"
+write_db [setting REPAIR_OUT]
+set out [open $report_file w]
+puts $out "round mode $mode corner $corner steps {$steps} setup_margin_ps $setup_margin_ps hold_margin_ps $hold_margin_ps"
+puts $out "before $before"
 puts $out "after $after"
-puts $out "antenna_nets $antennas"
+puts $out "cells new $new_cells changed $changed_cells removed $removed_cells"
 close $out
