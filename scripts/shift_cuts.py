@@ -26,9 +26,12 @@ import netlist
 from flat_setup import CheckError
 
 TAG = "shift-cuts"
-# The excepted registers: every synchronizer's first stage in a partition,
-# as the flat branch of the top's constraints names them
-EXCEPTED = re.compile(r"^u_lane\d/.*\.stages\[0\]\$")
+# The excepted registers, as the flat constraints name them: every
+# synchronizer's first stage in a partition, and every scan flop there
+# (hold into its data input only)
+FIRST_STAGE = re.compile(r"^u_lane\d/.*\.stages\[0\]\$")
+IN_PARTITION = re.compile(r"^u_lane\d/")
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 
 
 def say(text):
@@ -49,6 +52,8 @@ class Design:
                 self.top_outputs.append(bit)
         self.loads = {}
         self.outputs = {}
+        self.drivers = {}
+        self.top_inputs = {self.find(bit): bit for bit, direction in modules[top].port_bits() if direction == "input"}
         for instance, cell, pins in self.leaves:
             model = cells[cell]
             for pin, nets in pins.items():
@@ -57,6 +62,7 @@ class Design:
                         continue
                     if pin in model.outputs:
                         self.outputs.setdefault(instance, []).append((pin, self.find(net)))
+                        self.drivers[self.find(net)] = (instance, cell, pins)
                     elif pin in model.inputs:
                         self.loads.setdefault(self.find(net), []).append((instance, cell, pin))
         for bit in self.top_outputs:
@@ -143,21 +149,43 @@ def main():
 
     kinds = {instance: classify(cells[cell]) for instance, cell, _ in design.leaves}
     # Tie cells that synthesis named after a register match the name too
-    excepted = sorted(instance for instance, _, _ in design.leaves
-                      if EXCEPTED.match(instance) and kinds[instance] != "logic")
-    if not excepted:
-        raise CheckError("no synchronizer first stage matches the exception")
-    # A scan flop among them loads its scan input in shift, so what its data
-    # input sees is never stored; the others are followed
-    scan = [name for name in excepted if kinds[name] == "scan"]
-    other = [name for name in excepted if kinds[name] not in ("scan", "flop")]
+    first = sorted(instance for instance, _, _ in design.leaves
+                   if FIRST_STAGE.match(instance) and kinds[instance] != "logic")
+    scan = sorted(instance for instance, _, _ in design.leaves
+                  if IN_PARTITION.match(instance) and kinds[instance] == "scan")
+    if not first or not scan:
+        raise CheckError("no synchronizer first stage or no scan flop in the partitions")
+    other = [name for name in first if kinds[name] not in ("scan", "flop")]
     if other:
-        raise CheckError(f"{len(other)} excepted registers are neither flops nor scan flops, first {other[0]}")
-    say(f"{len(excepted)} excepted registers: {len(scan)} scan flops, {len(excepted) - len(scan)} plain flops")
+        raise CheckError(f"{len(other)} first stages are neither flops nor scan flops, first {other[0]}")
+    excepted = sorted(set(first) | set(scan))
+    say(f"{len(excepted)} excepted registers: {len(first)} first stages, {len(scan)} scan flops")
+
+    # A scan flop loads its scan input in shift, where scan_en is 1, so what
+    # its data input sees is never stored, provided that its scan enable
+    # comes from the scan_en port through buffers alone
+    pins_of = {instance: pins for instance, _, pins in design.leaves}
+    unenabled = []
+    for instance in scan:
+        net = design.find(pins_of[instance]["SE"][0])
+        for _ in range(64):
+            if net in design.top_inputs or net not in design.drivers:
+                break
+            driver, cell, pins = design.drivers[net]
+            if not BUFFER.match(cell):
+                break
+            net = design.find(pins["A"][0])
+        if design.top_inputs.get(net) != "scan_en":
+            unenabled.append(instance)
+    if unenabled:
+        raise CheckError(f"{len(unenabled)} scan flops take their scan enable from elsewhere than the scan_en port "
+                         f"through buffers, first {unenabled[0]}")
+    say(f"every one of the {len(scan)} scan flops takes scan_en through buffers")
 
     # Follow every path forward from the plain ones
     failures, ends, seen = [], {"scan flop data": 0, "clock gate enable": 0, "functional port": 0}, set()
-    queue = [name for name in excepted if kinds[name] == "flop"]
+    queue = [name for name in first if kinds[name] == "flop"]
+    followed = len(queue)
     while queue:
         instance = queue.pop()
         if instance in seen:
@@ -181,7 +209,7 @@ def main():
                     ends["clock gate enable"] += 1
                 else:
                     failures.append(f"{instance} reaches {load}/{pin} ({cell}, {kind})")
-    say(f"followed {len(excepted)} excepted registers through {len(seen)} cells; paths end at "
+    say(f"followed {followed} plain first stages through {len(seen)} cells; paths end at "
         + ", ".join(f"{count} {what}" for what, count in ends.items()))
     report = work / "shift_cuts.rpt"
     if failures:
