@@ -166,7 +166,7 @@ proc write_slow_slacks {} {
 }
 
 # Hold repair by delay cells at the endpoints: each endpoint short of the
-# margin gets an HB1xp67 in front of its pin, up to four deep, so that no
+# margin gets an HB1xp67 in front of its pin, up to ten deep, so that no
 # path but its own slows down. A cell goes in only where setup at the slow
 # corner keeps guard_ps after it: at the slow corner the timer's own slack
 # counts, and at the fast corner the slow rounds' slack less cost_ps, the
@@ -175,16 +175,19 @@ proc write_slow_slacks {} {
 # no slow-corner setup and put 240 ps of delay cells on isp_ready in a trial.
 proc hold_cells {margin_ps guard_ps cost_ps} {
   set added 0
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  for {set pass 1} {$pass <= 10} {incr pass} {
     set found 0
     foreach entry [report_endpoints min $margin_ps] {
       lassign $entry pin name hold
       if {$pin eq ""} {
-        puts "repair: hold at port $name left: hold slack $hold ps"
-        continue
+        set port [get_ports $name]
+        if {[get_property $port direction] ne "output"} {
+          puts "repair: hold at port $name left: hold slack $hold ps"
+          continue
+        }
       }
       if {$::corner eq "slow"} {
-        set setup [get_property $pin slack_max]
+        set setup [get_property [expr {$pin eq "" ? $port : $pin}] slack_max]
         set room [expr {$setup eq "" || $setup eq "INF" ? 1e9 : $setup}]
       } else {
         set setup [expr {[dict exists $::slow_slacks $name] ? [dict get $::slow_slacks $name] : 300.0}]
@@ -196,8 +199,14 @@ proc hold_cells {margin_ps guard_ps cost_ps} {
         continue
       }
       set tag "repair_${::mode}_${::corner}_hold[incr ::hold_cell_count]"
-      insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -load_pins $pin \
-        -buffer_name $tag -net_name ${tag}_net
+      if {$pin eq ""} {
+        # An output port: the cell goes on the port's net, after its driver
+        insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -net [get_nets -of_objects $port] \
+          -buffer_name $tag -net_name ${tag}_net
+      } else {
+        insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -load_pins $pin \
+          -buffer_name $tag -net_name ${tag}_net
+      }
       if {$::corner ne "slow"} {
         dict set ::slow_slacks $name [expr {$setup - $cost_ps}]
       }
@@ -225,6 +234,10 @@ set ::hold_left {}
 proc branch_cells {margin_ps guard_ps fast_ps} {
   set added 0
   dict for {name slack} $::fast_left {
+    if {[llength [get_ports -quiet $name]]} {
+      puts "repair: fast-corner hold at port $name left"
+      continue
+    }
     set cells [expr {int(ceil(($margin_ps - $slack) / double($fast_ps)))}]
     for {set cell 0} {$cell < $cells} {incr cell} {
       sta::redirect_string_begin

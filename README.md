@@ -11,21 +11,33 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
 ![Placed top level: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest](runs/newmarket_agg_place.png)
 
-**Status: the lane partition is signed off (SIGNOFF PASS); the top is routed
-and through its first full sign-off run, which it does not pass.** One
-`make signoff` from a clean clone (runs/newmarket_agg_signoff_1.rst) rebuilt
-the lane to SIGNOFF PASS and took the top through detailed routing with no
-violation (3 h 22 min on 12 threads), to its GDS, and through sign-off
-(SIGNOFF FAIL, 22 checks passed): DRC, equivalence, gate-level simulation,
-the bench, mutants, crossings, structure and routing pass; the
-top misses setup by 48.1 ps and hold by up to 32.4 ps, 16 pins exceed the
-transition limit, 1,192 n-wells reach no tap (LVS), static drop is 2.29%
-against 2%, and 8 scan outputs are unconstrained. Each miss is in
-`signoff/pending` with its figure. Trials of the final stage and of
-sign-off on the previous global-routed top found a stop in the final
-report, two layout-deck rules broken by the port and supply-stack shapes,
-and misses in the sign-off configuration; all four were fixed before the
-run.
+**Status: the lane partition is signed off (SIGNOFF PASS); the top is not.**
+The top went once from a clean clone through `make signoff` to its GDS and a
+full sign-off run (runs/newmarket_agg_signoff_1.rst, commit e79ecce):
+SIGNOFF FAIL with 22 checks passed, among them DRC, equivalence, gate-level
+simulation, the bench, mutants, crossings and routing. Its misses, each in
+`signoff/pending` with its figure: setup -48.1 ps and hold down to -32.4 ps;
+16 pins over the transition limit; a static drop of 2.29% against 2%; 8 scan
+outputs unconstrained; LVS wells, which is a sign-off fault (below). The
+work since then, none of it yet judged on a routed layout:
+
+- The M8/M9 mesh is at a 10.8 um pitch. Rebuilt on the first pass's final
+  database, sign-off's own drop script read 1.33% (VDD) and 1.28% (VSS)
+  there (runs/newmarket_agg_ir_1.rst).
+- A post-route ECO on the first pass's routed top repaired slew, setup and
+  hold in rounds of one corner and one mode, but its incremental detailed
+  route did not converge (runs/newmarket_agg_eco_1.rst). The same repair
+  rounds now run between global and detailed routing, on global-route
+  parasitics and with margins (`flow/newmarket_agg/repair_rounds.tcl`).
+- Sign-off's LVS wells item counts only the tap cells that the top's
+  database instantiates, so the partitions' own taps count as none; it is a
+  `tool:` row, and the own check `make check-wells` stands in (pass on the
+  first pass's GDS).
+- The 8 unconstrained scan outputs come from the partition's HS view, which
+  has no arc for the lane tree's pins (runs/newmarket_agg_views_1.rst).
+- Flat timing drops shift-mode hold into the partitions' synchronizer first
+  stages and scan flops' data inputs, as the partition's constraints do,
+  with a proof (`make check-shift-cuts`).
 
 **RTL freeze: commit 412c7f4.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review or a
@@ -49,8 +61,8 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 574.8 ps, 95.0 ps flat on sign-off's extraction (HS, SS); lane trees 298.0 to 299.7 ps, skew 25.8 ps | check-clocks on the first full pass, e79ecce |
 | Clock-pin slew at typical | 60 ps | partition 37.7 ps; top not measured at typical (54.1 ps at the slow corner, 45.8 ps at the fast corner) | lane sign-off; check-clocks on the first full pass |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | check-vt on the first full pass, e79ecce |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 2.29% (VDD), 2.13% (VSS) | lane sign-off; top sign-off, first full pass, e79ecce |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing clean, DRC pass on the deck's 189 windows, LVS fails on 1,192 n-wells without a tap | lane sign-off; top sign-off, first full pass, e79ecce |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 2.29% (VDD), 2.13% (VSS); with the 10.8 um mesh rebuilt on that layout, 1.33% and 1.28% (trial, not sign-off) | lane sign-off; top sign-off, first full pass, e79ecce; drop trial, 48bd969 |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing clean, DRC pass on the deck's 189 windows, LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row); `make check-wells`: all 2,576 n-wells reach a tap | lane sign-off; top sign-off, first full pass, e79ecce; check-wells on that GDS |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane sign-off (bench) |
 | Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125) | check-switch, 412c7f4 |
@@ -70,22 +82,28 @@ floorplan on the partitions' and SRAMs' track grids, and its global route
 without overflow.
 
 What is open: the top's closure to SIGNOFF PASS, and with it passing
-runs of the own checks on its final layout. From the first full pass
-(runs/newmarket_agg_signoff_1.rst): setup (-48.1 ps) and hold (-18.7 ps,
-and -32.4 ps in shift) have no repair after routing yet; the core tree's
-skew read 98.9 ps on placement parasitics and 123.9 ps in the flow's own
-timing on extracted wires, and 95.0 ps (limit 100) in the own clock check
-on sign-off's extraction; 16 pins exceed the transition limit; 1,192
-n-wells reach no tap (LVS); the drop
-at the tag SRAM is 2.29%; 8 scan outputs are unconstrained; the top has no
-recorded figures yet. Flat timing over both levels (own check) misses
-setup by 48.9 ps and hold by 28.9 ps in the functional modes, and hold by
-294.1 ps in shift, where the lane and core trees both run on `scan_clk`:
-the partition's own constraints drop hold between scan_clk and its
-functional clocks, which the top's flat shift mode does not. These are
-listed, not excepted. The whole `make signoff` took 5 h 41 min on this machine to
-the end of the top's sign-off, more than half of it in the top's
-detailed routing.
+runs of the own checks on its final layout.
+
+- No layout has yet been routed with the repair rounds. On the second
+  pass's global route (10.8 um mesh) they took slow-corner setup from -61.6
+  to +3.0 ps and hold from -25.4 to +15.1 ps, and fast-corner hold from
+  -35.0 to -9.8 ps, all on global-route parasitics (runs/newmarket_agg_eco_1.rst
+  and the runs table). Registers behind `isp_ready` keep fast-corner hold
+  misses of up to 16 ps, since the ISP port budget leaves them 8 to 56 ps
+  of slow-corner setup slack; the rounds leave output-port hold in shift
+  (`cfg_rdata`, `cfg_ack`) to the budgets.
+- The partition's views need arcs for the lane-tree pins (written with the
+  master clocks), and the top's PHY budget must then count from the
+  partition's lane registers: with such views the first pass's top misses
+  PHY-input hold by up to 139.8 ps (runs/newmarket_agg_views_1.rst).
+- Flat timing over both levels (own check) still fails in shift on the first
+  pass: -37.0 ps from `isp_ready`, 90 endpoints, after the exceptions above;
+  and flat hold in HS is about 6 ps worse than the top's own.
+- Clock-pin slew at the typical corner is not measured: the SDC sets no
+  clock-path limit.
+- A whole `make signoff` took 5 h 41 min to the end of the top's sign-off;
+  the repair rounds add about 15 minutes before detailed routing.
+- The top has no recorded sign-off figures (`record` row).
 
 ## Using the repository
 
@@ -116,9 +134,10 @@ Other targets:
 | `make cts-agg_lane` ... `make final-agg_lane`, `make views-agg_lane` | lane clock tree, routing, GDS, and the final views the top reads |
 | `make signoff-agg_lane` | full sign-off run of the lane |
 | `make synth-newmarket_agg`, `make place-newmarket_agg` | top synthesis and placement |
-| `make cts-newmarket_agg` ... `make final-newmarket_agg`, `make signoff-newmarket_agg` | top clock tree, routing, GDS and sign-off |
+| `make cts-newmarket_agg` ... `make final-newmarket_agg`, `make signoff-newmarket_agg` | top clock tree, global routing, repair rounds, detailed routing, GDS and sign-off |
 | `make signoff` | both levels from RTL to GDS, the sign-off of each (the lane's alongside the top's flow) and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss |
 | `make check-own`, `make selftest-own` | own checks of the final layouts, and each check on a broken input |
+| `make check-wells`, `make check-shift-cuts` | n-well taps of the top's GDS at every level (stands in for sign-off's wells item); proof that the flat shift-mode hold exceptions change no chain |
 | `make check-four-state`, `make check-switch` | Icarus reset check, ten live rate switches with pulse widths |
 | `make check-floorplan-agg_lane`, `make selftest-floorplan` | floorplan and scan targets, and the check's self-test |
 
