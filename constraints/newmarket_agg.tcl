@@ -245,4 +245,24 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_ports core_clk_sel]
 }
 
+# In shift scan_en is 1, so every scan flop loads its scan input and what its
+# data input sees is never stored; the synchronizers' first stages, which
+# are plain flops, capture what no chain reads. Hold into those data inputs
+# is dropped in shift; scan inputs, scan enables and every other pin stay
+# timed. These paths are the functional crossings and register paths, which
+# the functional modes time, and in shift both ends run on scan_clk through
+# trees balanced for the functional clocks (the register port's tree is
+# delayed 360 ps there). make check-shift-cuts proves on the final netlists
+# that each scan flop takes scan_en through buffers alone and that no path
+# from a first stage reaches a chain.
+if {$mode eq "shift"} {
+  set shift_dead [concat \
+    [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"] \
+    [get_pins -quiet {*.stages\[0\]$_DFF*/D}]]
+  if {[llength $shift_dead] == 0} {
+    error "newmarket_agg constraints: no scan flop or first stage found for the shift-mode hold exception"
+  }
+  set_false_path -hold -to $shift_dead
+}
+
 # scan_mode is held by case analysis in every mode, so it needs no bound

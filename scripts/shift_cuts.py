@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
-"""Proof that the shift-mode hold exceptions of flat timing change no chain
+"""Proof that the shift-mode hold exceptions change no chain
 
 In shift mode every register runs on scan_clk and every scan flop loads its
-scan input (scan_en is held at 1). The flat timing of both levels drops hold
-into the partitions' synchronizer first stages in shift, as the partition's
-own constraints drop hold between scan_clk and its functional clocks. That
-is safe when whatever such a stage captures can reach no chain: this script
+scan input (scan_en is held at 1). The top's shift-mode constraints drop hold
+into the data inputs of its scan flops and synchronizer first stages, and
+flat timing drops the same into the partitions' ones, as the partition's own
+constraints drop hold between scan_clk and its functional clocks. That is
+safe when every scan flop takes scan_en through buffers alone, and when
+whatever a first stage captures can reach no chain: this script
 follows every path forward from each excepted register, across both levels,
 through logic and through registers that are not scan flops, and fails if
 one reaches a scan input, a scan enable, a clock pin, a latch, a clock
 gate's clock or test input, or a scan_out port. A path ends, safely, at the
 data input of a scan flop (which loads its scan input in shift) and at a
-clock gate's enable (which its test input overrides in shift).
+clock gate's enable whose test input takes scan_en or scan_mode through
+buffers (which then overrides the enable in shift).
 """
 
 import argparse
@@ -26,11 +29,10 @@ import netlist
 from flat_setup import CheckError
 
 TAG = "shift-cuts"
-# The excepted registers, as the flat constraints name them: every
-# synchronizer's first stage in a partition, and every scan flop there
-# (hold into its data input only)
-FIRST_STAGE = re.compile(r"^u_lane\d/.*\.stages\[0\]\$")
-IN_PARTITION = re.compile(r"^u_lane\d/")
+# The excepted registers, as the shift-mode constraints name them (the top's
+# own, and the partitions' in flat timing): every synchronizer's first stage
+# and every scan flop, hold into its data input only
+FIRST_STAGE = re.compile(r"^(u_lane\d/)?[^/]*\.stages\[0\]\$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 
 
@@ -151,10 +153,9 @@ def main():
     # Tie cells that synthesis named after a register match the name too
     first = sorted(instance for instance, _, _ in design.leaves
                    if FIRST_STAGE.match(instance) and kinds[instance] != "logic")
-    scan = sorted(instance for instance, _, _ in design.leaves
-                  if IN_PARTITION.match(instance) and kinds[instance] == "scan")
+    scan = sorted(instance for instance, _, _ in design.leaves if kinds[instance] == "scan")
     if not first or not scan:
-        raise CheckError("no synchronizer first stage or no scan flop in the partitions")
+        raise CheckError("no synchronizer first stage or no scan flop found")
     other = [name for name in first if kinds[name] not in ("scan", "flop")]
     if other:
         raise CheckError(f"{len(other)} first stages are neither flops nor scan flops, first {other[0]}")
@@ -165,9 +166,10 @@ def main():
     # its data input sees is never stored, provided that its scan enable
     # comes from the scan_en port through buffers alone
     pins_of = {instance: pins for instance, _, pins in design.leaves}
-    unenabled = []
-    for instance in scan:
-        net = design.find(pins_of[instance]["SE"][0])
+
+    def source_port(net):
+        """The top input port that drives a net through buffers alone, or None"""
+        net = design.find(net)
         for _ in range(64):
             if net in design.top_inputs or net not in design.drivers:
                 break
@@ -175,8 +177,9 @@ def main():
             if not BUFFER.match(cell):
                 break
             net = design.find(pins["A"][0])
-        if design.top_inputs.get(net) != "scan_en":
-            unenabled.append(instance)
+        return design.top_inputs.get(net)
+
+    unenabled = [instance for instance in scan if source_port(pins_of[instance]["SE"][0]) != "scan_en"]
     if unenabled:
         raise CheckError(f"{len(unenabled)} scan flops take their scan enable from elsewhere than the scan_en port "
                          f"through buffers, first {unenabled[0]}")
@@ -206,7 +209,12 @@ def main():
                 elif kind == "scan" and pin == "D":
                     ends["scan flop data"] += 1
                 elif kind == "gate" and pin == model.gate_pins.get("clock_gate_enable_pin"):
-                    ends["clock gate enable"] += 1
+                    test = model.gate_pins.get("clock_gate_test_pin")
+                    if test is None or source_port(pins_of[load][test][0]) not in ("scan_en", "scan_mode"):
+                        failures.append(f"{instance} reaches the enable of {load}, whose test input is not "
+                                        "scan_en or scan_mode through buffers")
+                    else:
+                        ends["clock gate enable"] += 1
                 else:
                     failures.append(f"{instance} reaches {load}/{pin} ({cell}, {kind})")
     say(f"followed {followed} plain first stages through {len(seen)} cells; paths end at "
