@@ -71,6 +71,38 @@ tenth and jump in the second, on the routed nets rather than the open
 ones, so the router takes the existing wires for violations; the DRT-1231
 on an untouched net points the same way.
 
+Repair rounds before detailed routing
+-------------------------------------
+
+The same rounds, moved ahead of detailed routing (commit 29f1470, then up
+to ten delay cells deep and with output ports in commit 028f11f), ran on a
+copy of the global-routed database of the second pass (flow of commit
+48bd969, with the 10.8 um mesh), on global-route parasitics, with margins of
+25 ps for setup and 15 ps for hold. That pass was still in detailed routing
+with the flow before the rounds, so these figures are estimates of a layout
+that no flow has routed:
+
+========================= ================================================ ================================================ ==============
+Round                     Before                                           After                                            Cells
+========================= ================================================ ================================================ ==============
+1 HS, slow: slew, setup,  setup -61.6 ps (21 endpoints), hold -25.4 ps     setup +0.2 ps, hold +15.1 ps, 4 slew pins        66 new, 11
+hold                      (9), 58 slew pins                                                                                 resized
+2 HS, fast: hold          hold -35.0 ps (281 endpoints)                    hold -9.8 ps (20 endpoints)                      1,973
+3 shift, fast: hold       hold -111.0 ps (82 endpoints)                    hold -45.5 ps (66 endpoints)                     214
+4 HS, slow: slew, setup,  setup +3.0 ps, hold +15.1 ps, 6 slew pins        setup +3.0 ps, hold +15.1 ps, 4 slew pins        21
+hold
+========================= ================================================ ================================================ ==============
+
+Round 1 did not reach its setup margin: repair_timing stopped at +0.2 ps.
+The 20 fast-corner misses after round 2 are the registers behind
+``isp_ready``. The shift misses left after round 3 were the register port's
+``u_request_sync.stages[0]`` (-46.5 ps) and ``access_wdata`` (down to
+-36.9 ps), whose slow-corner setup slack in HS ran out after five cells:
+their data inputs are not used in shift. Commit c3b8874 drops hold into the
+data inputs of scan flops and synchronizer first stages in shift, with a
+proof (``make check-shift-cuts``), so the rounds no longer buffer them; the
+rounds have not run since that commit.
+
 What followed
 -------------
 

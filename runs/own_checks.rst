@@ -34,3 +34,38 @@ on ``scan_clk``, and at the fast corner 50 endpoints from
 ``u_regs.reg_req`` into each lane's ``u_regs.request`` (-69.7 ps). These
 are listed, not excepted. The self-test of the flat-timing check rejected
 its broken input in that run.
+
+Checks added after the first full pass
+--------------------------------------
+
+Run on the first full pass's final files (run newmarket_agg_signoff_1,
+commit e79ecce), with the scripts of the commits named.
+
+======================================= ======= ==========================================
+Check                                   Result  Figures
+======================================= ======= ==========================================
+``make check-wells`` (0425e0a)          PASS    2,576 n-wells under logic cells, each
+                                                reaches a tap (partitions' TAPCELL_..._L
+                                                included); 14 s
+``make selftest-wells``                 PASS    the copy without the partition's taps
+                                                fails: 1,212 of 2,600 n-wells untied
+``make check-shift-cuts`` (c3b8874)     PASS    26,817 scan flops take scan_en through
+                                                buffers; 116 first stages followed
+                                                through 15,237 cells, every path ends at
+                                                a scan flop's data input (13,818) or a
+                                                clock gate's enable with a scan test
+                                                input (92); 14 s
+``make selftest-shift-cuts``            PASS    a lane netlist whose first stage feeds a
+                                                scan input fails at that SI pin
+flat timing, shift, slow and fast       FAIL    with the shift-mode exceptions of
+(c3b8874)                                       c3b8874: hold -23.8 ps at the slow corner
+                                                (1 endpoint) and -43.1 ps at the fast
+                                                corner (12), all from scan_in ports into
+                                                chain heads' scan inputs; before the
+                                                exceptions -294.1 ps (slow, 266)
+======================================= ======= ==========================================
+
+The scan_in misses are real shift-mode hold misses: the chain heads clock up
+to 112 ps after the mean arrival that the scan budget counts from. Those in
+the partitions are not seen by the top's sign-off, since the partition's
+HS view has no arc for the lane tree's scan inputs (runs/newmarket_agg_views_1.rst).

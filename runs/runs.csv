@@ -53,3 +53,13 @@ newmarket_agg_signoff_1,droute_pass3,,,,,300,
 newmarket_agg_signoff_1,droute_pass4,,,,,34,
 newmarket_agg_signoff_1,droute_pass5,,,,,15,
 newmarket_agg_signoff_1,droute_pass6,,,,,10,
+newmarket_agg_eco_1,eco_r1_slow_before,-48.1,-853.7,-22.5,,,
+newmarket_agg_eco_1,eco_r2_fast_before,,,-16.7,,,
+newmarket_agg_eco_1,eco_r3_shift_fast_before,,,-32.3,,,
+newmarket_agg_eco_1,eco_r4_slow_before,1.9,0.0,2.8,,,
+newmarket_agg_eco_1,eco_droute_pass0_at_30pct,,,,,539195,
+newmarket_agg_eco_1,grt_repair_r1_slow_before,-61.6,-336.7,-25.4,,,
+newmarket_agg_eco_1,grt_repair_r1_slow_after,0.2,0.0,15.1,,,
+newmarket_agg_eco_1,grt_repair_r2_fast_after,,,-9.8,,,
+newmarket_agg_eco_1,grt_repair_r3_shift_fast_after,,,-45.5,,,
+newmarket_agg_eco_1,grt_repair_r4_slow_after,3.0,0.0,15.1,,,

@@ -35,9 +35,10 @@ work since then, none of it yet judged on a routed layout:
   first pass's GDS).
 - The 8 unconstrained scan outputs come from the partition's HS view, which
   has no arc for the lane tree's pins (runs/newmarket_agg_views_1.rst).
-- Flat timing drops shift-mode hold into the partitions' synchronizer first
-  stages and scan flops' data inputs, as the partition's constraints do,
-  with a proof (`make check-shift-cuts`).
+- In shift mode, hold into the data inputs of scan flops and synchronizer
+  first stages is dropped at the top and in flat timing, since scan_en holds
+  every scan flop on its scan input there; `make check-shift-cuts` proves on
+  the final netlists that this changes no chain.
 
 **RTL freeze: commit 412c7f4.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review or a
@@ -90,8 +91,8 @@ runs of the own checks on its final layout.
   -35.0 to -9.8 ps, all on global-route parasitics (runs/newmarket_agg_eco_1.rst
   and the runs table). Registers behind `isp_ready` keep fast-corner hold
   misses of up to 16 ps, since the ISP port budget leaves them 8 to 56 ps
-  of slow-corner setup slack; the rounds leave output-port hold in shift
-  (`cfg_rdata`, `cfg_ack`) to the budgets.
+  of slow-corner setup slack. The rounds ran before the shift-mode
+  exception below, and have not run since.
 - The partition's views need arcs for the lane-tree pins (written with the
   master clocks), and the top's PHY budget must then count from the
   partition's lane registers: with such views the first pass's top misses
@@ -137,7 +138,7 @@ Other targets:
 | `make cts-newmarket_agg` ... `make final-newmarket_agg`, `make signoff-newmarket_agg` | top clock tree, global routing, repair rounds, detailed routing, GDS and sign-off |
 | `make signoff` | both levels from RTL to GDS, the sign-off of each (the lane's alongside the top's flow) and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss |
 | `make check-own`, `make selftest-own` | own checks of the final layouts, and each check on a broken input |
-| `make check-wells`, `make check-shift-cuts` | n-well taps of the top's GDS at every level (stands in for sign-off's wells item); proof that the flat shift-mode hold exceptions change no chain |
+| `make check-wells`, `make check-shift-cuts` | n-well taps of the top's GDS at every level (stands in for sign-off's wells item); proof that the shift-mode hold exceptions (top and flat) change no chain |
 | `make check-four-state`, `make check-switch` | Icarus reset check, ten live rate switches with pulse widths |
 | `make check-floorplan-agg_lane`, `make selftest-floorplan` | floorplan and scan targets, and the check's self-test |
 
