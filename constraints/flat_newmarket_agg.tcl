@@ -20,7 +20,7 @@
 # scan input, a scan enable, a clock pin, a latch, a clock gate's clock or
 # test input, or a scan_out port.
 if {$mode eq "shift"} {
-  set first_stages [get_pins -quiet {u_lane*/*.stages\[0\]$_DFF*/D}]
+  set first_stages [get_pins -quiet {u_lane*/*stages[0]*/D}]
   set scan_data [get_pins -quiet -of_objects [get_cells -quiet u_lane*/* -filter "ref_name =~ SDF*"] \
     -filter "lib_pin_name == D"]
   if {[llength $first_stages] == 0 || [llength $scan_data] == 0} {

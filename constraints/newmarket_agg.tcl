@@ -256,13 +256,15 @@ if {$mode eq "shift"} {
 # that each scan flop takes scan_en through buffers alone and that no path
 # from a first stage reaches a chain.
 if {$mode eq "shift"} {
-  set shift_dead [concat \
-    [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"] \
-    [get_pins -quiet {*.stages\[0\]$_DFF*/D}]]
-  if {[llength $shift_dead] == 0} {
-    error "newmarket_agg constraints: no scan flop or first stage found for the shift-mode hold exception"
+  # The brackets of stages[0] stand unescaped: escaped, they match in sta
+  # but not in openroad, whose netlist keeps them in its names
+  set scan_data [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
+  set first_stages [get_pins -quiet {*stages[0]*/D}]
+  if {[llength $scan_data] == 0 || [llength $first_stages] == 0} {
+    error "newmarket_agg constraints: [llength $scan_data] scan flops and [llength $first_stages] first stages found for the shift-mode hold exception"
   }
-  set_false_path -hold -to $shift_dead
+  puts "newmarket_agg constraints: shift hold dropped into [llength $scan_data] scan flops' and [llength $first_stages] first stages' data inputs"
+  set_false_path -hold -to [concat $scan_data $first_stages]
 }
 
 # scan_mode is held by case analysis in every mode, so it needs no bound
