@@ -100,8 +100,12 @@ The 20 fast-corner misses after round 2 are the registers behind
 -36.9 ps), whose slow-corner setup slack in HS ran out after five cells:
 their data inputs are not used in shift. Commit c3b8874 drops hold into the
 data inputs of scan flops and synchronizer first stages in shift, with a
-proof (``make check-shift-cuts``), so the rounds no longer buffer them; the
-rounds have not run since that commit.
+proof (``make check-shift-cuts``), so the rounds no longer buffer them. In
+openroad the first stages' pattern of that commit matched nothing (escaped
+brackets after a leading ``*``), which commit 7304621 mended. Round 3 again,
+on round 2's output with the constraints of 7304621: hold -8.2 ps at the
+fast corner in shift (14 endpoints) became +15.0 ps with 39 delay cells.
+Round 4 has not run since.
 
 What followed
 -------------

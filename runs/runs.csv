@@ -63,3 +63,4 @@ newmarket_agg_eco_1,grt_repair_r1_slow_after,0.2,0.0,15.1,,,
 newmarket_agg_eco_1,grt_repair_r2_fast_after,,,-9.8,,,
 newmarket_agg_eco_1,grt_repair_r3_shift_fast_after,,,-45.5,,,
 newmarket_agg_eco_1,grt_repair_r4_slow_after,3.0,0.0,15.1,,,
+newmarket_agg_eco_1,grt_repair_r3_shift_fast_after_7304621,,,15.0,,,

@@ -91,8 +91,8 @@ runs of the own checks on its final layout.
   -35.0 to -9.8 ps, all on global-route parasitics (runs/newmarket_agg_eco_1.rst
   and the runs table). Registers behind `isp_ready` keep fast-corner hold
   misses of up to 16 ps, since the ISP port budget leaves them 8 to 56 ps
-  of slow-corner setup slack. The rounds ran before the shift-mode
-  exception below, and have not run since.
+  of slow-corner setup slack. With the shift-mode exception below, the
+  shift round took fast-corner hold there from -8.2 to +15.0 ps.
 - The partition's views need arcs for the lane-tree pins (written with the
   master clocks), and the top's PHY budget must then count from the
   partition's lane registers: with such views the first pass's top misses
