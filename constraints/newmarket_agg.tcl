@@ -260,8 +260,10 @@ if {$mode eq "shift"} {
   # but not in openroad, whose netlist keeps them in its names
   set scan_data [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
   set first_stages [get_pins -quiet {*stages[0]*/D}]
-  if {[llength $scan_data] == 0 || [llength $first_stages] == 0} {
-    error "newmarket_agg constraints: [llength $scan_data] scan flops and [llength $first_stages] first stages found for the shift-mode hold exception"
+  # A netlist before scan insertion has no scan flop, but every netlist has
+  # the first stages
+  if {[llength $first_stages] == 0} {
+    error "newmarket_agg constraints: no synchronizer first stage found for the shift-mode hold exception"
   }
   puts "newmarket_agg constraints: shift hold dropped into [llength $scan_data] scan flops' and [llength $first_stages] first stages' data inputs"
   set_false_path -hold -to [concat $scan_data $first_stages]
