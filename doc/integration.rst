@@ -20,7 +20,8 @@ and the top-level logic is in the east leg. The exact outline follows from the
 first synthesis and is given in the LEF view.
 
 The hub routes its signals on M1 to M7, and its power mesh is on M8 and M9,
-where you connect the chip's grid. The static IR-drop limit inside the hub is
+a VDD and VSS pair of 1.6 um straps every 10.8 um on each layer, where you
+connect the chip's grid. The static IR-drop limit inside the hub is
 3% a rail, split into 1.0% inside a partition and 2.0% at the top. Each SRAM
 macro is taken as 2 mW in HS.
 

@@ -414,6 +414,12 @@ shift  ``scan_mode = 1``, ``scan_en = 1``; every register on scan_clk
 In ``hs`` and ``ls`` the rx and ref clocks of one lane are logically
 exclusive behind their mux, and all other clock pairs are asynchronous.
 
+In ``shift`` every scan flop loads its scan input, so hold into the data
+inputs of scan flops and of synchronizer first stages is not timed there;
+scan inputs, scan enables and all other pins are. ``make check-shift-cuts``
+proves on the final netlists that each scan flop takes ``scan_en`` through
+buffers alone and that nothing a first stage captures reaches a chain.
+
 Rate switch
    A live HS/LS switch follows this sequence. The PHYs drop lock, and the
    lanes move to ``ref_clk`` and write nothing. ``core_clk_sel`` changes. The
@@ -505,8 +511,8 @@ Top
 
 Layers and power
    Partitions route M1 to M6 with supply pins on M6. The top routes M1 to M7,
-   and M8 and M9 carry its power mesh, joined to the partitions' M6 pins
-   through M7. The static IR-drop limit of 3% a rail is shared: 1.0% inside a
+   and M8 and M9 carry its power mesh, a VDD and VSS pair of 1.6 um straps
+   every 10.8 um on each, joined to the partitions' M6 pins through M7. The static IR-drop limit of 3% a rail is shared: 1.0% inside a
    partition and 2.0% at the top. Each SRAM is taken as 2 mW in HS.
 
 Scan
