@@ -107,6 +107,13 @@ on round 2's output with the constraints of 7304621: hold -8.2 ps at the
 fast corner in shift (14 endpoints) became +15.0 ps with 39 delay cells.
 Round 4 has not run since.
 
+A trial for the flat-only shift misses from ``scan_in`` into the
+partitions' chain heads (-43.1 ps at the fast corner) put six HB1xp67 in
+front of each of the 16 partition scan inputs in round 3. On global-route
+parasitics 12 of those cells then saw input transitions of 0.33 to
+1.47 ns (limit 0.32), so the change was not adopted; those misses stay
+open.
+
 What followed
 -------------
 
