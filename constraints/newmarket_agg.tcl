@@ -247,9 +247,9 @@ if {$mode eq "shift"} {
 
 # In shift scan_en is 1, so every scan flop loads its scan input and what its
 # data input sees is never stored; the synchronizers' first stages, which
-# are plain flops, capture what no chain reads. Hold into those data inputs
-# is dropped in shift; scan inputs, scan enables and every other pin stay
-# timed. These paths are the functional crossings and register paths, which
+# are plain flops, capture what no chain reads. Hold from registers into
+# those data inputs is dropped in shift; scan inputs, scan enables, every
+# other pin and every path from a port or a macro stay timed. These paths are the functional crossings and register paths, which
 # the functional modes time, and in shift both ends run on scan_clk through
 # trees balanced for the functional clocks (the register port's tree is
 # delayed 360 ps there). make check-shift-cuts proves on the final netlists
@@ -266,7 +266,9 @@ if {$mode eq "shift"} {
     error "newmarket_agg constraints: no synchronizer first stage found for the shift-mode hold exception"
   }
   puts "newmarket_agg constraints: shift hold dropped into [llength $scan_data] scan flops' and [llength $first_stages] first stages' data inputs"
-  set_false_path -hold -to [concat $scan_data $first_stages]
+  # Only paths from registers: hold from the ports stays timed, as their
+  # budgets ask, and so does hold from the partitions and SRAMs
+  set_false_path -hold -from [all_registers] -to [concat $scan_data $first_stages]
 }
 
 # scan_mode is held by case analysis in every mode, so it needs no bound
