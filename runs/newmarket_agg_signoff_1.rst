@@ -237,3 +237,27 @@ clocks, do not apply; they are listed and not excepted.
 The top-level picture (runs/newmarket_agg.png) was drawn from this run's
 final database by the top's image script, at 2,000 pixels, since at 900 the
 viewer draws no standard cell.
+
+The same layout, judged again
+-----------------------------
+
+The final files of this run (database, GDS and synthesized netlist, with
+the partition's views, GDS and sign-off report of the same run) were judged
+again by a full ``signoff run`` (6 cores) with the configuration and
+constraints of commit c3b8874: SIGNOFF OPEN, 23 checks passed, open: ir,
+lvs, slack, electrical, constrained and record, each on its pending row.
+The figures are those above, except:
+
+- lvs: the wells item is open on its ``tool:`` row; every other item
+  passes.
+- slack in shift, with hold from the data inputs of scan flops dropped:
+  -12.0 ps at SS (9 of 9,034 endpoints, a scan input of
+  ``u_mux.channel_data[223]``), -20.0 ps at TT and -32.4 ps at FF (42
+  endpoints), the worst still into ``u_reg_port.u_request_sync.stages[0]``.
+  The first stages' pattern of c3b8874 matched nothing in openroad, where
+  sign-off times; commit 7304621 mended it.
+- constrained: besides the 8 scan outputs, ``port_hold`` failed: 49
+  register-port inputs were timed for setup in shift with their hold cut by
+  the new exception. The pending row then covered the whole check and
+  hid it. Commit 8bde511 keeps hold from ports and narrows the rows to
+  their items.
