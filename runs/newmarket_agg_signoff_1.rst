@@ -261,3 +261,11 @@ The figures are those above, except:
   the new exception. The pending row then covered the whole check and
   hid it. Commit 8bde511 keeps hold from ports and narrows the rows to
   their items.
+
+With commit 8bde511, ``signoff run --only constrained,exceptions,sdc,slack``
+(4 cores) on the same files: constrained fails only on the 8 scan outputs
+(port_hold passes), exceptions and sdc pass, and shift-mode hold reads
+-12.0 ps at SS (8 of 9,179 endpoints), -11.1 ps at TT (``isp_ready`` into
+``u_stage.isp_valid``) and -21.4 ps at FF (59 endpoints, the worst from
+``scan_in[15]`` into ``u_lane3/scan_in[3]``); setup and the HS and LS hold
+figures are unchanged. SIGNOFF PARTIAL, as ``--only`` runs are.
