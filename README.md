@@ -11,11 +11,14 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
 ![Placed top level: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest](runs/newmarket_agg_place.png)
 
-**Status: the lane partition is signed off (SIGNOFF PASS); the top is not.**
+**Status: the lane partition is signed off (SIGNOFF PASS); the top is not
+(SIGNOFF OPEN: every miss is on a pending row).**
 The top went once from a clean clone through `make signoff` to its GDS and a
 full sign-off run (runs/newmarket_agg_signoff_1.rst, commit e79ecce):
 SIGNOFF FAIL with 22 checks passed, among them DRC, equivalence, gate-level
-simulation, the bench, mutants, crossings and routing. Its misses, each in
+simulation, the bench, mutants, crossings and routing. Judged again with
+the configuration of commit c3b8874 the same files read SIGNOFF OPEN, with
+23 checks passed. Its misses, each in
 `signoff/pending` with its figure: setup -48.1 ps and hold down to -32.4 ps;
 16 pins over the transition limit; a static drop of 2.29% against 2%; 8 scan
 outputs unconstrained; LVS wells, which is a sign-off fault (below). The
@@ -57,7 +60,7 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
 | Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -48.1 ps setup (SS), hold -18.7 ps (SS), -17.8 ps (FF), -32.4 ps in shift (FF) | lane sign-off, 929bb6b; top sign-off, first full pass, e79ecce |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -48.1 ps setup (SS), hold -18.7 ps (SS), -17.8 ps (FF), -32.4 ps in shift (FF; -21.4 ps with the shift-mode exception) | lane sign-off, 929bb6b; top sign-off, first full pass, e79ecce; the same layout judged with 8bde511 |
 | Lane clock insertion, skew | 350 ps, 80 ps | 256 ps, 16.7 ps | lane sign-off |
 | Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 574.8 ps, 95.0 ps flat on sign-off's extraction (HS, SS); lane trees 298.0 to 299.7 ps, skew 25.8 ps | check-clocks on the first full pass, e79ecce |
 | Clock-pin slew at typical | 60 ps | partition 37.7 ps; top not measured at typical (54.1 ps at the slow corner, 45.8 ps at the fast corner) | lane sign-off; check-clocks on the first full pass |
