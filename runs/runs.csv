@@ -64,3 +64,10 @@ newmarket_agg_eco_1,grt_repair_r2_fast_after,,,-9.8,,,
 newmarket_agg_eco_1,grt_repair_r3_shift_fast_after,,,-45.5,,,
 newmarket_agg_eco_1,grt_repair_r4_slow_after,3.0,0.0,15.1,,,
 newmarket_agg_eco_1,grt_repair_r3_shift_fast_after_7304621,,,15.0,,,
+newmarket_agg_route_4,cts_hs_slow,22.2,0.0,-2.8,,,
+newmarket_agg_route_4,cts_hs_fast,211.8,0.0,-18.6,,,
+newmarket_agg_route_4,grt,,,,0,,
+newmarket_agg_route_4,droute_pass0,,,,,17203,
+newmarket_agg_route_4,droute_pass1,,,,,3533,
+newmarket_agg_route_4,droute_pass2,,,,,2584,
+newmarket_agg_route_4,droute_pass3,,,,,142,

@@ -1,0 +1,52 @@
+Top level, second pass: the 10.8 um mesh
+========================================
+
+The flow of commit 48bd969 (the M8/M9 mesh at a 10.8 um pitch, and the
+slow-corner setup repair after the tree aiming 20 ps above zero) ran in the
+release clone, from the floorplan on, with ``make route-newmarket_agg
+AGG_TOP_ROUTE_ANYWAY=1``; the partition's layout and views were those of
+the first full pass. It ran before the repair rounds existed, so its route
+stage has none.
+
+After the tree (one corner a session, placement parasitics)
+------------------------------------------------------------
+
+========================== ==================== ====================
+Figure                     Slow corner          Fast corner
+========================== ==================== ====================
+HS setup                   +22.2 ps             +211.8 ps
+HS hold                    -2.8 ps              -18.6 ps
+Core insertion, skew       545.7 ps, 104.6 ps   333.3 ps, 86.5 ps
+Partition pins             292.0 to 373.9 ps    174.4 to 230.1 ps
+Worst clock-pin slew       100.0 ps             92.6 ps
+========================== ==================== ====================
+
+Against the first pass (+0.9 ps setup, skew 98.9 ps) the setup margin took
+setup to +22.2 ps, and skew rose by 5.7 ps over the 100 ps budget. The
+clock-tree stage took 374 s.
+
+Global route and detailed route
+-------------------------------
+
+Global routing had no overflow (9.37% of the resources, as in the first
+pass), so the denser mesh's M5-to-M8 stacks cost no global-route capacity
+that shows. The entry check failed on fast-corner hold (-18.6 ps against
+-5 ps), and routing went on. On global-route parasitics (the first repair
+round's input in runs/newmarket_agg_eco_1.rst) this layout reads setup
+-61.6 ps and hold -25.4 ps at the slow corner and hold -35.0 ps at the fast
+corner.
+
+Detailed routing on 12 threads, pausing twice for the detailed-route trials
+of runs/newmarket_agg_eco_1.rst (about 40 minutes in all):
+
+========= ============ =================
+Pass      Violations   Elapsed (h:mm:ss)
+========= ============ =================
+0         17,203       0:30:04
+1         3,533        1:24:26
+2         2,584        0:50:58
+3         142          0:32:05
+========= ============ =================
+
+The first pass of the first full pass ended at 16,708, 3,261, 2,593 and 300
+after the same passes. The route went on past the end of this record.
