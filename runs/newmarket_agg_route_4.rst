@@ -46,7 +46,25 @@ Pass      Violations   Elapsed (h:mm:ss)
 1         3,533        1:24:26
 2         2,584        0:50:58
 3         142          0:32:05
+4         26           0:09:49
+5         4            0:02:07
+6         4            0:02:01
+7         0            0:10:09
 ========= ============ =================
 
-The first pass of the first full pass ended at 16,708, 3,261, 2,593 and 300
-after the same passes. The route went on past the end of this record.
+The first full pass needed eight passes (16,708, 3,261, 2,593, 300, 34, 15,
+10, 0). The stage ended with no violation and no antenna net after 14,944 s.
+With the pauses and the other runs on the machine, that time says nothing
+about what the denser mesh costs the router.
+
+Final stage
+-----------
+
+``make final-newmarket_agg`` (326 s), the flow's own timing at the slow
+corner on the extracted wires: setup -60.4 ps (TNS -340.3 ps), hold
+-33.0 ps; core insertion 407.1 to 541.9 ps, skew 134.9 ps; partition pins
+257.9 to 345.8 ps; worst clock-pin slew 90.6 ps. Global-route parasitics
+had read setup -61.6 ps, extracted wires -60.4 ps: they track the routed
+result, where placement parasitics had read +22.2 ps. This layout has no
+repair after the tree, and is not signed off. ``make check-wells`` passes
+on its GDS (2,576 n-wells). The picture is runs/newmarket_agg_route_4.png.

@@ -71,3 +71,6 @@ newmarket_agg_route_4,droute_pass0,,,,,17203,
 newmarket_agg_route_4,droute_pass1,,,,,3533,
 newmarket_agg_route_4,droute_pass2,,,,,2584,
 newmarket_agg_route_4,droute_pass3,,,,,142,
+newmarket_agg_route_4,droute_pass4,,,,,26,
+newmarket_agg_route_4,droute_pass7,,,,,0,
+newmarket_agg_route_4,final_hs_slow,-60.4,-340.3,-33.0,,,
