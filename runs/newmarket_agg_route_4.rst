@@ -46,10 +46,10 @@ Pass      Violations   Elapsed (h:mm:ss)
 1         3,533        1:24:26
 2         2,584        0:50:58
 3         142          0:32:05
-4         26           0:09:49
-5         4            0:02:07
-6         4            0:02:01
-7         0            0:10:09
+4         26           0:15:32
+5         4            0:07:06
+6         4            0:04:19
+7         0            0:11:53
 ========= ============ =================
 
 The first full pass needed eight passes (16,708, 3,261, 2,593, 300, 34, 15,
