@@ -88,8 +88,11 @@ without overflow.
 What is open: the top's closure to SIGNOFF PASS, and with it passing
 runs of the own checks on its final layout.
 
-- No layout has yet been routed with the repair rounds. On the second
-  pass's global route (10.8 um mesh) they took slow-corner setup from -61.6
+- No layout has yet been routed with the repair rounds. A second pass with
+  the 10.8 um mesh and no repair rounds routed with no violation in seven
+  passes; its final stage reads setup -60.4 ps and hold -33.0 ps at the
+  slow corner (runs/newmarket_agg_route_4.rst). On that pass's global route
+  the repair rounds took slow-corner setup from -61.6
   to +3.0 ps and hold from -25.4 to +15.1 ps, and fast-corner hold from
   -35.0 to -9.8 ps, all on global-route parasitics (runs/newmarket_agg_eco_1.rst
   and the runs table). Registers behind `isp_ready` keep fast-corner hold
