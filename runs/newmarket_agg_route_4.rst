@@ -68,3 +68,13 @@ had read setup -61.6 ps, extracted wires -60.4 ps: they track the routed
 result, where placement parasitics had read +22.2 ps. This layout has no
 repair after the tree, and is not signed off. ``make check-wells`` passes
 on its GDS (2,576 n-wells). The picture is runs/newmarket_agg_route_4.png.
+
+Drop
+----
+
+``signoff run --only ir`` on this layout (release clone at 48bd969, 8 cores,
+544 s): 1.3289% on VDD (9.3 mV, at u_lane0) and 1.2731% on VSS (8.91 mV,
+at the clock buffer of a staging data SRAM), against 2%, over 41 M9 pin
+shapes for each net. The run failed only on its pending row, which nothing
+failed under; the row ``newmarket_agg:ir`` is gone since. The trial on the
+first pass's database had read 1.33% and 1.28%.
