@@ -45,6 +45,7 @@ The first row reproduces sign-off's figure, so the rebuilt grid and the
 script agree with the run. Commit 48bd969 takes the last row: a pair of
 1.6 um straps every 10.8 um on M8 and M9. M8 doubles the M5-to-M8 stacks,
 and with them the M6 and M7 pads that routing has to pass; whether that
-costs detailed routing time is judged by the next routed top. The new grid
-has not yet been judged on a layout routed with it, so the pending row
-``newmarket_agg:ir`` stays.
+costs detailed routing time is judged by the next routed top. The second pass, routed
+with this grid (runs/newmarket_agg_route_4.rst), reads 1.33% on VDD and
+1.27% on VSS in sign-off's ir check, so the pending row
+``newmarket_agg:ir`` is gone.

@@ -74,4 +74,3 @@ newmarket_agg_route_4,droute_pass3,,,,,142,
 newmarket_agg_route_4,droute_pass4,,,,,26,
 newmarket_agg_route_4,droute_pass7,,,,,0,
 newmarket_agg_route_4,final_hs_slow,-60.4,-340.3,-33.0,,,
-newmarket_agg_route_4,ir_vdd_pct_1.3289_vss_pct_1.2731,,,,,,
