@@ -22,8 +22,7 @@ the configuration of commit c3b8874 the same files read SIGNOFF OPEN, with
 `signoff/pending` with its figure: setup -48.1 ps and hold down to -32.4 ps;
 16 pins over the transition limit; a static drop of 2.29% against 2%; 8 scan
 outputs unconstrained; LVS wells, which is a sign-off fault (below). The
-drop is met since (below). The
-work since then, none of it yet judged on a routed layout:
+work since then (only the mesh has been judged on a routed layout):
 
 - The M8/M9 mesh is at a 10.8 um pitch. On the second pass, routed with it,
   sign-off's ir check reads 1.33% (VDD) and 1.27% (VSS) against 2%
@@ -39,8 +38,8 @@ work since then, none of it yet judged on a routed layout:
   first pass's GDS).
 - The 8 unconstrained scan outputs come from the partition's HS view, which
   has no arc for the lane tree's pins (runs/newmarket_agg_views_1.rst).
-- In shift mode, hold into the data inputs of scan flops and synchronizer
-  first stages is dropped at the top and in flat timing, since scan_en holds
+- In shift mode, hold from registers into the data inputs of scan flops and
+  synchronizer first stages is dropped at the top and in flat timing, since scan_en holds
   every scan flop on its scan input there; `make check-shift-cuts` proves on
   the final netlists that this changes no chain.
 
