@@ -151,10 +151,12 @@ cts-newmarket_agg: lane-views-newmarket_agg $(AGG_TOP_RESULTS)/3_place.odb
 # that one pass reaches sign-off and sign-off lists every miss.
 AGG_TOP_ROUTE_ANYWAY ?= 0
 
-# Detailed routing is the longest stage (about 4.7 CPU hours for its first
-# pass), so it gets more threads than the other stages. The count is pinned,
-# since the stage hashes its command.
-AGG_TOP_ROUTE_THREADS = 12
+# Detailed routing is the longest stage (about 5 CPU hours for its first
+# pass, 3.4 hours of wall time for all seven passes on 12 threads), so it
+# gets more threads than the other stages: 13 of the 15 cores, since nothing
+# else of the flow runs then. The count is pinned, since the stage hashes its
+# command.
+AGG_TOP_ROUTE_THREADS = 13
 
 # Repair rounds between global and detailed routing
 #
@@ -239,8 +241,10 @@ image-final-newmarket_agg: final-newmarket_agg
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(AGG_TOP_DIR)/image.tcl
 
 # Sign-off of the final layout, with the partition views that the layout
-# was built with
-AGG_TOP_SIGNOFF_ARGS = -D lane_views=$(patsubst $(CURDIR)/%,%,$(AGG_TOP_VIEWS)) -j $(SIGNOFF_THREADS)
+# was built with. It runs alone (about 56 minutes on six threads for the
+# first pass), so it takes twelve threads.
+AGG_TOP_SIGNOFF_THREADS = 12
+AGG_TOP_SIGNOFF_ARGS = -D lane_views=$(patsubst $(CURDIR)/%,%,$(AGG_TOP_VIEWS)) -j $(AGG_TOP_SIGNOFF_THREADS)
 
 signoff-newmarket_agg: final-newmarket_agg
 	@$(STAGE) signoff-newmarket_agg $(AGG_TOP_STAMPS)/signoff $(CURDIR)/build/signoff/newmarket_agg/report.json \
