@@ -11,8 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("agg_lane", "newmarket_agg")
-SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
-ORFS_CORNER = {"slow": "WC", "fast": "BC"}
+SIGNOFF_CORNER = {"slow": "SS", "typical": "TT", "fast": "FF"}
+ORFS_CORNER = {"slow": "WC", "typical": "TC", "fast": "BC"}
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp5)\w*_ASAP7_75t_\w+$")
 MACRO_LIBS = ("fakeram7_64x21", "fakeregfile_128x64", "fakeram7_256x32")
@@ -40,12 +40,12 @@ def add_input_arguments(parser):
     parser.add_argument("--top", default=str(default_netlist("newmarket_agg")),
                         help="top netlist (.v) or database (.odb)")
     parser.add_argument("--lane-spef", default=default_spef("agg_lane"),
-                        help="lane SPEF, {corner} standing for SS or FF; 'none' times without parasitics")
+                        help="lane SPEF, {corner} standing for SS, TT or FF; 'none' times without parasitics")
     parser.add_argument("--top-spef", default=default_spef("newmarket_agg"),
-                        help="top SPEF, {corner} standing for SS or FF; 'none' times without parasitics")
+                        help="top SPEF, {corner} standing for SS, TT or FF; 'none' times without parasitics")
     parser.add_argument("--sdc-dir", default=str(ROOT / "constraints"), help="folder of the mode constraints")
     parser.add_argument("--modes", default="hs,ls,shift")
-    parser.add_argument("--corners", default="slow,fast")
+    parser.add_argument("--corners", default="slow,typical,fast")
     parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, 4 at most")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each sta session")
     parser.add_argument("--work", required=True, help="build folder")
