@@ -200,8 +200,11 @@ proc hold_cells {margin_ps guard_ps cost_ps} {
       }
       set tag "repair_${::mode}_${::corner}_hold[incr ::hold_cell_count]"
       if {$pin eq ""} {
-        # An output port: the cell goes on the port's net, after its driver
-        insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -net [get_nets -of_objects $port] \
+        # An output port: the cell goes on the port's net, after its driver.
+        # The net is found through the database, since get_nets takes no
+        # port (STA-0100).
+        set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+        insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -net [get_nets [$port_net getName]] \
           -buffer_name $tag -net_name ${tag}_net
       } else {
         insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -load_pins $pin \
@@ -314,13 +317,19 @@ foreach step $steps {
   }
 }
 
-# A slow round mends what the fast rounds in HS left; a fast round in HS
-# hands its misses on
+# A slow round in HS mends what the fast rounds left; a fast round, in HS
+# or in shift, hands its misses on, each endpoint with the worst slack that
+# a round left it. The registers behind isp_ready miss hold in shift too,
+# where their port budget holds as in HS, by up to 21 ps.
 if {$corner eq "slow" && $mode eq "hs" && "hold" in $steps && [dict size $fast_left]} {
   branch_cells $hold_margin_ps $hold_guard_ps [setting REPAIR_FAST_CELL_PS]
   set fast_left {}
-} elseif {$corner ne "slow" && $mode eq "hs"} {
-  set fast_left [dict merge $fast_left $::hold_left]
+} elseif {$corner ne "slow"} {
+  dict for {name slack} $::hold_left {
+    if {![dict exists $fast_left $name] || $slack < [dict get $fast_left $name]} {
+      dict set fast_left $name $slack
+    }
+  }
 }
 set out [open $left_file w]
 dict for {name slack} $fast_left {
