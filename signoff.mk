@@ -1,15 +1,18 @@
 # Full sign-off of both levels
 
 # The partition's layout and views go first, since the top reads its views
-# and GDS. The partition's own sign-off run (about 20 minutes on six
+# and GDS. The partition's own sign-off run (about 25 minutes on six
 # threads) then runs alongside the top's flow, whose stages up to detailed
-# routing use four threads, and is waited for before the own checks, which
-# read its netlist and parasitics. Every step runs even when an earlier one
-# fails, so that one pass lists every miss.
+# routing use four threads. The own checks read both levels' netlists and
+# parasitics as sign-off writes them, so they start once the partition's
+# run has ended and the top's run has passed its parasitics check, and run
+# alongside the rest of the top's run (about 30 minutes each). Every step
+# runs even when an earlier one fails, so that one pass lists every miss.
 SIGNOFF_FIRST = views-agg_lane image-agg_lane
 SIGNOFF_ALONGSIDE = signoff-agg_lane
-SIGNOFF_STEPS = signoff-newmarket_agg image-final-newmarket_agg
-SIGNOFF_LAST = check-own
+SIGNOFF_TOP = signoff-newmarket_agg
+SIGNOFF_OWN = check-own
+SIGNOFF_LAST = image-final-newmarket_agg
 SIGNOFF_LOGS = build/signoff_steps
 
 .PHONY: signoff
@@ -28,9 +31,16 @@ signoff:
 	for s in $(SIGNOFF_FIRST); do echo "signoff: running $$s"; step $$s || failed=$$((failed + 1)); done; \
 	echo "signoff: running $(SIGNOFF_ALONGSIDE) alongside the top's steps"; \
 	step $(SIGNOFF_ALONGSIDE) > $(SIGNOFF_LOGS)/alongside.out 2>&1 & alongside=$$!; \
-	for s in $(SIGNOFF_STEPS); do echo "signoff: running $$s"; step $$s || failed=$$((failed + 1)); done; \
+	echo "signoff: running $(SIGNOFF_TOP)"; \
+	step $(SIGNOFF_TOP) > $(SIGNOFF_LOGS)/top.out 2>&1 & top=$$!; \
 	wait $$alongside || failed=$$((failed + 1)); \
 	cat $(SIGNOFF_LOGS)/alongside.out; \
+	while kill -0 $$top 2>/dev/null && \
+	  ! grep -qE '^(PASS|FAIL|OPEN|ERROR) +parasitics' $(SIGNOFF_LOGS)/$(SIGNOFF_TOP).log 2>/dev/null; do sleep 30; done; \
+	echo "signoff: running $(SIGNOFF_OWN) alongside the rest of $(SIGNOFF_TOP)"; \
+	step $(SIGNOFF_OWN) || failed=$$((failed + 1)); \
+	wait $$top || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOGS)/top.out; \
 	for s in $(SIGNOFF_LAST); do echo "signoff: running $$s"; step $$s || failed=$$((failed + 1)); done; \
 	for level in agg_lane newmarket_agg; do \
 	  report=build/signoff/$$level/report.json; \

@@ -241,9 +241,10 @@ image-final-newmarket_agg: final-newmarket_agg
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(AGG_TOP_DIR)/image.tcl
 
 # Sign-off of the final layout, with the partition views that the layout
-# was built with. It runs alone (about 56 minutes on six threads for the
-# first pass), so it takes twelve threads.
-AGG_TOP_SIGNOFF_THREADS = 12
+# was built with. It took about 56 minutes on six threads for the first
+# pass; in make signoff only the own checks (four threads) run beside it, so
+# it takes ten.
+AGG_TOP_SIGNOFF_THREADS = 10
 AGG_TOP_SIGNOFF_ARGS = -D lane_views=$(patsubst $(CURDIR)/%,%,$(AGG_TOP_VIEWS)) -j $(AGG_TOP_SIGNOFF_THREADS)
 
 signoff-newmarket_agg: final-newmarket_agg
