@@ -69,3 +69,27 @@ The scan_in misses are real shift-mode hold misses: the chain heads clock up
 to 112 ps after the mean arrival that the scan budget counts from. Those in
 the partitions are not seen by the top's sign-off, since the partition's
 HS view has no arc for the lane tree's scan inputs (runs/newmarket_agg_views_1.rst).
+
+The clock-tree check at the typical corner
+------------------------------------------
+
+The flat checks took the slow and fast corners only, so the clock-pin slew
+at typical, the corner of its 60 ps target, was not measured at the top.
+Commit 9471e17 adds the typical corner (TT parasitics, the kit's TC
+Liberty) to both flat checks' defaults. ``scripts/clock_tree.py --corners
+typical`` on the first full pass's files (sign-off's netlist and TT
+parasitics of the top, commit e79ecce, and the partition's, whose
+database is byte for byte the one that each pass placed), 2 sta sessions:
+
+=============== ============ =========== ======= =======================
+Tree            Insertion    Skew        Sinks   Budget
+=============== ============ =========== ======= =======================
+core (HS, LS)   422.1 ps     72.5 ps     19,276  600 ps, 100 ps
+lane trees      216.7 to     22.9 ps     1,931   350 ps, 80 ps
+                218.4 ps                 each
+=============== ============ =========== ======= =======================
+
+The slowest clock pin at typical is 48.1 ps
+(``u_bypass.safety_valid$_SDFF_PN0_/CLK``), against the 60 ps target.
+The check passed. The SDC sets no ``set_max_transition -clock_path``, so
+the check compares no pin with an SDC limit; the figure is printed.
