@@ -38,7 +38,7 @@ as built: M8 and M9 at 21.6 um            21        2.29%     not run
 M9 at 10.8 um                             41        1.78%     not run
 M8 at 10.8 um                             21        1.46%     not run
 M8 and M9 at 10.8 um                      41        1.33%     1.28%
-M8 3.2 um wide, M9 at 10.8 um             stopped: PDN-0107, M8 is at most 2.0 um wide
+M8 3.2 um wide, M9 at 10.8 um             stopped   not run   not run: PDN-0107, M8 is at most 2.0 um wide
 ========================================= ========= ========= ==========
 
 The first row reproduces sign-off's figure, so the rebuilt grid and the

@@ -45,7 +45,7 @@ commit e79ecce), with the scripts of the commits named.
 Check                                   Result  Figures
 ======================================= ======= ==========================================
 ``make check-wells`` (0425e0a)          PASS    2,576 n-wells under logic cells, each
-                                                reaches a tap (partitions' TAPCELL_..._L
+                                                reaches a tap (partitions' ``TAPCELL_..._L``
                                                 included); 14 s
 ``make selftest-wells``                 PASS    the copy without the partition's taps
                                                 fails: 1,212 of 2,600 n-wells untied
