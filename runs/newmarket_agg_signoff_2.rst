@@ -98,6 +98,15 @@ show why the window is small:
   slow one (``input413``, ``_26205_``, ``place4695`` with a fanout of 18,
   ``_26760_``).
 
+A trial on a copy of the repaired global route moved the clock pins of 93
+of these registers to the nearby leaf (within 40 um) with the earliest
+fast-corner arrival, 13 to 18 ps earlier, and timed the copy one corner a
+session: fast-corner hold in HS fell from -6.6 ps (15 endpoints) to
+-33.7 ps (43), in shift from -17.5 ps (33) to -42.7 ps (90), and
+slow-corner setup from +3.0 ps to -29.6 ps (15). The moved registers
+launch too (their scan chains, ``u_counters.row_*``), and those paths lost
+what the capture paths gained. It was not adopted.
+
 Closing these needs the ISP registers' clocks moved earlier at the fast
 corner without moving them at the slow one, or a faster slow-corner path
 that leaves room for delay cells. Neither is in this pass.
@@ -105,4 +114,48 @@ that leaves room for delay cells. Neither is in this pass.
 Detailed routing
 ----------------
 
-(in progress)
+Detailed routing started at about 01:16 (UTC, 2026-12-27) on 13 threads, with
+the 2,099 cells of the rounds in place. Its passes, as the router printed
+them:
+
+========= ============ =================
+Pass      Violations   Elapsed (h:mm:ss)
+========= ============ =================
+0         18,024       0:35:04
+1         3,812        0:51:13
+2         2,800        0:55:06
+3         277          0:34:00
+4         59           0:22:29
+5         24           0:30:43
+6         11           0:06:40
+7         6            0:07:09
+8         6            0:05:37
+========= ============ =================
+
+The tenth pass (the router's iteration 9, over stubborn tiles) was still
+running at 05:38 with 6 violations left, 4 h 22 min after
+detailed routing started. The run ended there, when the session's work
+was landed.
+
+Against the second pass (17,203, 3,533, 2,584, 142, 26, 4, 4, 0 on 12
+threads), pass 0 found 5% more violations (18,024 against 17,203), and
+passes 3 to 8 left about twice as many. The rounds' 2,099 new cells are a
+likely cause, but that was not tested. The second
+pass's passes 1 and 2 took 1:24:26 and 0:50:58, and had two pauses in
+them, so the two runs' times cannot be compared pass by pass.
+
+Not reached in this session
+---------------------------
+
+Detailed routing did not finish, so this pass has no final stage, GDS,
+picture, sign-off run or own checks. The route stage wrote no stamp, so
+the next ``make signoff`` in the release clone starts again from global
+routing. Its inputs are unchanged, and at the same thread count the router
+should repeat these passes.
+
+Figures of this record come from the flow's logs in the release clone:
+``5_1_grt_repair_*.log``, ``repair_*.rpt``, ``timing_grt_*.rpt`` and
+``5_2_route.tmp.log``. The trial of the moved clock pins and the timer
+reports quoted above ran in a scratch folder on a copy of the repaired
+global route. Nothing of them is committed, since they are databases and
+logs.

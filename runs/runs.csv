@@ -74,3 +74,16 @@ newmarket_agg_route_4,droute_pass3,,,,,142,
 newmarket_agg_route_4,droute_pass4,,,,,26,
 newmarket_agg_route_4,droute_pass7,,,,,0,
 newmarket_agg_route_4,final_hs_slow,-60.4,-340.3,-33.0,,,
+newmarket_agg_signoff_2,grt,,,,0,,
+newmarket_agg_signoff_2,grt_repaired_hs_slow,3.0,0.0,15.1,,,
+newmarket_agg_signoff_2,grt_repaired_hs_fast,,,-9.8,,,
+newmarket_agg_signoff_2,grt_repaired_shift_fast,,,-20.7,,,
+newmarket_agg_signoff_2,droute_pass0,,,,,18024,
+newmarket_agg_signoff_2,droute_pass1,,,,,3812,
+newmarket_agg_signoff_2,droute_pass2,,,,,2800,
+newmarket_agg_signoff_2,droute_pass3,,,,,277,
+newmarket_agg_signoff_2,droute_pass4,,,,,59,
+newmarket_agg_signoff_2,droute_pass5,,,,,24,
+newmarket_agg_signoff_2,droute_pass6,,,,,11,
+newmarket_agg_signoff_2,droute_pass7,,,,,6,
+newmarket_agg_signoff_2,droute_pass8,,,,,6,

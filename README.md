@@ -24,6 +24,14 @@ the configuration of commit c3b8874 the same files read SIGNOFF OPEN, with
 outputs unconstrained; LVS wells, which is a sign-off fault (below). The
 work since then (only the mesh has been judged on a routed layout):
 
+- A third pass, `make signoff` in the release clone at commit ef3e5a9 with
+  the repair rounds between global and detailed routing, passed the flow's
+  entry check before detailed routing for the first time (HS setup +24.5 ps
+  at the slow corner, hold -4.2 ps at the fast corner, placement
+  parasitics). Its detailed routing on 13 threads was down to 6
+  violations after nine passes and 4 h 22 min when this work was landed,
+  and that ended the run. So this pass has no GDS or sign-off yet
+  (runs/newmarket_agg_signoff_2.rst).
 - The M8/M9 mesh is at a 10.8 um pitch. On the second pass, routed with it,
   sign-off's ir check reads 1.33% (VDD) and 1.27% (VSS) against 2%
   (runs/newmarket_agg_ir_1.rst, runs/newmarket_agg_route_4.rst).
@@ -35,7 +43,8 @@ work since then (only the mesh has been judged on a routed layout):
 - Sign-off's LVS wells item counts only the tap cells that the top's
   database instantiates, so the partitions' own taps count as none; it is a
   `tool:` row, and the own check `make check-wells` stands in (pass on the
-  first pass's GDS).
+  first pass's GDS). Tried again with signoff 1.6d on the second pass's GDS,
+  the item still reads 1,196 untied n-wells, all inside the partitions.
 - The 8 unconstrained scan outputs come from the partition's HS view, which
   has no arc for the lane tree's pins (runs/newmarket_agg_views_1.rst).
 - In shift mode, hold from registers into the data inputs of scan flops and
@@ -63,7 +72,7 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -48.1 ps setup (SS), hold -18.7 ps (SS), -17.8 ps (FF), -32.4 ps in shift (FF; -21.4 ps with the shift-mode exception) | lane sign-off, 929bb6b; top sign-off, first full pass, e79ecce; the same layout judged with 8bde511 |
 | Lane clock insertion, skew | 350 ps, 80 ps | 256 ps, 16.7 ps | lane sign-off |
 | Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 574.8 ps, 95.0 ps flat on sign-off's extraction (HS, SS); lane trees 298.0 to 299.7 ps, skew 25.8 ps | check-clocks on the first full pass, e79ecce |
-| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top not measured at typical (54.1 ps at the slow corner, 45.8 ps at the fast corner) | lane sign-off; check-clocks on the first full pass |
+| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top 48.1 ps at typical (54.1 ps at the slow corner, 45.8 ps at the fast corner) | lane sign-off; check-clocks on the first full pass, e79ecce (typical: `scripts/clock_tree.py --corners typical`, 9471e17, runs/own_checks.rst) |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | check-vt on the first full pass, e79ecce |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 2.29% (VDD), 2.13% (VSS) with the 21.6 um mesh; 1.33% (VDD) and 1.27% (VSS) with the 10.8 um mesh, routed | lane sign-off; top sign-off, first full pass, e79ecce; `signoff run --only ir` on the second pass, 48bd969 |
 | DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing clean, DRC pass on the deck's 189 windows, LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row); `make check-wells`: all 2,576 n-wells reach a tap | lane sign-off; top sign-off, first full pass, e79ecce; check-wells on that GDS |
@@ -88,17 +97,21 @@ without overflow.
 What is open: the top's closure to SIGNOFF PASS, and with it passing
 runs of the own checks on its final layout.
 
-- No layout has yet been routed with the repair rounds. A second pass with
-  the 10.8 um mesh and no repair rounds routed with no violation in seven
-  passes; its final stage reads setup -60.4 ps and hold -33.0 ps at the
-  slow corner (runs/newmarket_agg_route_4.rst). On that pass's global route
-  the repair rounds took slow-corner setup from -61.6
+- Detailed routing, sign-off and the own checks of the third pass, the
+  first layout to be routed with the repair rounds
+  (runs/newmarket_agg_signoff_2.rst). `make signoff` starts again from
+  global routing, because the route stage did not finish. On that
+  pass's global route the repair rounds took slow-corner setup from -61.6
   to +3.0 ps and hold from -25.4 to +15.1 ps, and fast-corner hold from
-  -35.0 to -9.8 ps, all on global-route parasitics (runs/newmarket_agg_eco_1.rst
-  and the runs table). Registers behind `isp_ready` keep fast-corner hold
-  misses of up to 16 ps, since the ISP port budget leaves them 8 to 56 ps
-  of slow-corner setup slack. With the shift-mode exception below, the
-  shift round took fast-corner hold there from -8.2 to +15.0 ps.
+  -35.0 to -9.8 ps, all on global-route parasitics.
+- The registers behind `isp_ready` keep fast-corner hold misses: -9.8 ps in
+  HS and -20.7 ps in shift on global-route parasitics, with 15 to 58 ps of
+  slow-corner setup slack, where a delay cell costs about 50 ps at the
+  slow corner for 12 ps at the fast one. The port budget counts from a
+  reference register whose clock path gets no reconvergence credit, and
+  these registers clock 20 to 37 ps after it at the fast corner but within
+  10 ps of it at the slow one. Moving their clock pins to earlier leaves
+  made both corners worse (runs/newmarket_agg_signoff_2.rst).
 - The partition's views need arcs for the lane-tree pins (written with the
   master clocks), and the top's PHY budget must then count from the
   partition's lane registers: with such views the first pass's top misses
@@ -106,10 +119,10 @@ runs of the own checks on its final layout.
 - Flat timing over both levels (own check) still fails in shift on the first
   pass: -37.0 ps from `isp_ready`, 90 endpoints, after the exceptions above;
   and flat hold in HS is about 6 ps worse than the top's own.
-- Clock-pin slew at the typical corner is not measured: the SDC sets no
-  clock-path limit.
-- A whole `make signoff` took 5 h 41 min to the end of the top's sign-off;
-  the repair rounds add about 15 minutes before detailed routing.
+- A whole `make signoff` does not fit in one working session: the first
+  pass took 5 h 41 min to the end of the top's sign-off, and the third
+  pass's detailed routing alone ran more than 4 h 20 min on 13 threads
+  without finishing.
 - The top has no recorded sign-off figures (`record` row).
 
 ## Using the repository
