@@ -133,7 +133,7 @@ Pass      Violations   Elapsed (h:mm:ss)
 ========= ============ =================
 
 The tenth pass (the router's iteration 9, over stubborn tiles) was still
-running at 05:38 with 6 violations left, 4 h 22 min after
+running at 05:49, 60% through with 4 violations left, 4 h 33 min after
 detailed routing started. The run ended there, when the session's work
 was landed.
 
