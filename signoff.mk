@@ -15,13 +15,22 @@ SIGNOFF_OWN = check-own
 SIGNOFF_LAST = image-final-newmarket_agg
 SIGNOFF_LOGS = build/signoff_steps
 
+# The top's detailed routing stops after this pass (numbered from 0, so 3
+# is the fourth). Run to its own end it took 3.4 hours (eight passes, first
+# full pass), and more than 4.5 hours without an end (ten passes, third
+# pass), which with the rest of the run is more than a working session.
+# The first four passes took 2.9 hours on 13 threads in the third pass and
+# left 277 violations, which sign-off then lists. Empty routes to the
+# router's own end: make signoff SIGNOFF_ROUTE_LAST_PASS=
+SIGNOFF_ROUTE_LAST_PASS = 3
+
 .PHONY: signoff
 signoff: SHELL := /bin/bash
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@step() { \
 	  local start=$$(date +%s) verdict; \
-	  if $(MAKE) --no-print-directory $$1 AGG_TOP_ROUTE_ANYWAY=1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$1 AGG_TOP_ROUTE_ANYWAY=1 AGG_TOP_ROUTE_LAST_PASS=$(SIGNOFF_ROUTE_LAST_PASS) > $(SIGNOFF_LOGS)/$$1.log 2>&1; then \
 	    verdict=PASS; else verdict=FAIL; fi; \
 	  echo "signoff: $$verdict $$1 ($$(( $$(date +%s) - start )) s, log in $(SIGNOFF_LOGS)/$$1.log)"; \
 	  tail -3 $(SIGNOFF_LOGS)/$$1.log | sed 's/^/  /'; \

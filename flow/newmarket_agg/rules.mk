@@ -152,11 +152,19 @@ cts-newmarket_agg: lane-views-newmarket_agg $(AGG_TOP_RESULTS)/3_place.odb
 AGG_TOP_ROUTE_ANYWAY ?= 0
 
 # Detailed routing is the longest stage (about 5 CPU hours for its first
-# pass, 3.4 hours of wall time for all seven passes on 12 threads), so it
-# gets more threads than the other stages: 13 of the 15 cores, since nothing
-# else of the flow runs then. The count is pinned, since the stage hashes its
-# command.
-AGG_TOP_ROUTE_THREADS = 13
+# pass; 3.4 hours of wall time for all seven passes on 12 threads in the
+# first full pass, more than 4.5 hours for ten on 13 threads in the third),
+# so it gets more threads than the other stages: 14 of the 15 cores, since
+# nothing else of the flow runs then. The count is pinned, since the stage
+# hashes its command.
+AGG_TOP_ROUTE_THREADS = 14
+
+# Last detailed routing pass, numbered from 0 as the router prints them
+# (its -droute_end_iter): empty lets the router run to its own end. make
+# signoff sets one (SIGNOFF_ROUTE_LAST_PASS in signoff.mk), so that a whole
+# pass from a clean checkout ends within a working session; sign-off's
+# routing and drc checks then list the violations that remain.
+AGG_TOP_ROUTE_LAST_PASS ?=
 
 # Repair rounds between global and detailed routing
 #
@@ -217,7 +225,8 @@ route-newmarket_agg: cts-newmarket_agg
 	    $(VERDICT) route-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_global_route.rpt || \
 	      { test $(AGG_TOP_ROUTE_ANYWAY) = 1 && \
 	        echo "route-newmarket_agg: the entry check failed (gate_global_route.rpt); routing anyway for a full pass"; } && \
-	    $(AGG_TOP_BACKEND_ORFS) NUM_CORES=$(AGG_TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(AGG_TOP_BACKEND_ORFS) NUM_CORES=$(AGG_TOP_ROUTE_THREADS) \
+	      $(if $(AGG_TOP_ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(AGG_TOP_ROUTE_LAST_PASS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(AGG_TOP_PYTHON) flow/common/route_count.py $(AGG_TOP_LOGS)/5_2_route.log \
 	      --report $(AGG_TOP_REPORTS)/gate_detail_route.rpt; \
 	    $(VERDICT) route-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_detail_route.rpt || \
