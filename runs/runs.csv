@@ -87,3 +87,17 @@ newmarket_agg_signoff_2,droute_pass5,,,,,24,
 newmarket_agg_signoff_2,droute_pass6,,,,,11,
 newmarket_agg_signoff_2,droute_pass7,,,,,6,
 newmarket_agg_signoff_2,droute_pass8,,,,,6,
+newmarket_agg_signoff_3,cts_hs_slow,22.2,0.0,-2.8,,,
+newmarket_agg_signoff_3,cts_hs_fast,211.8,0.0,-18.6,,,
+newmarket_agg_signoff_3,grt,,,,0,,
+newmarket_agg_signoff_3,grt_repaired_hs_slow,3.0,0.0,15.1,,,
+newmarket_agg_signoff_3,grt_repaired_hs_fast,,,-9.8,,,
+newmarket_agg_signoff_3,grt_repaired_shift_fast,,,-20.7,,,
+newmarket_agg_signoff_3,droute_pass0,,,,,18024,
+newmarket_agg_signoff_3,droute_pass1,,,,,3812,
+newmarket_agg_signoff_3,droute_pass2,,,,,2800,
+newmarket_agg_signoff_3,final_hs_slow,-21.4,-45.8,-9.0,,,
+newmarket_agg_signoff_3,signoff,-21.4,-45.8,-19.8,,2033,5840
+newmarket_agg_signoff_3,trial_density_040_cts_hs_slow,8.1,0.0,-1.4,,,
+newmarket_agg_signoff_3,trial_density_040_cts_hs_fast,192.8,0.0,-15.3,,,
+newmarket_agg_signoff_3,trial_density_040_grt_hs_slow,-81.0,-14211.2,,0,,

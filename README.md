@@ -12,39 +12,43 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 ![Placed top level: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest](runs/newmarket_agg_place.png)
 
 **Status: the lane partition is signed off (SIGNOFF PASS); the top is not
-(SIGNOFF OPEN: every miss is on a pending row).**
-The top went once from a clean clone through `make signoff` to its GDS and a
-full sign-off run (runs/newmarket_agg_signoff_1.rst, commit e79ecce):
-SIGNOFF FAIL with 22 checks passed, among them DRC, equivalence, gate-level
-simulation, the bench, mutants, crossings and routing. Judged again with
-the configuration of commit c3b8874 the same files read SIGNOFF OPEN, with
-23 checks passed. Its misses, each in
-`signoff/pending` with its figure: setup -48.1 ps and hold down to -32.4 ps;
-16 pins over the transition limit; a static drop of 2.29% against 2%; 8 scan
-outputs unconstrained; LVS wells, which is a sign-off fault (below). The
-work since then (only the mesh has been judged on a routed layout):
+(SIGNOFF FAIL on its last full run; every miss of it is now on a pending
+row, which no whole run has judged yet).**
+The fourth pass, `make signoff` from a clean checkout on an empty build
+folder (commit 4498455, runs/newmarket_agg_signoff_3.rst), rebuilt both
+levels from the frozen RTL to their GDS and ran sign-off and the own checks
+on both, in 4 h 30 min from the first start (two restarts included). The partition: SIGNOFF PASS, 27 checks passed. The
+top: SIGNOFF FAIL with 21 checks passed (among them equivalence, gate-level
+simulation, the bench, mutants, crossings, ir at 1.33% and goals), failed
+routing, drc, lvs and clocks, open slack, electrical, constrained and
+record. `make signoff` now stops the top's detailed routing after its third
+pass, so that the run fits in a working session; the 2,800 violations that
+the router leaves there cause the routing, drc and LVS-shorts misses. The
+others: setup -21.4 ps at SS, hold down to -19.8 ps at FF from `isp_ready`,
+5 pins over the transition limit, one clock pin at 85.0 ps at typical, the
+8 scan outputs unconstrained, and LVS wells, which is a sign-off fault
+(below). Own checks: 8 of 11 passed; flat timing, flat clock skew (115.0 ps)
+and the top's floorplan check (one cell in the notch at global placement)
+failed. The first full pass (commit e79ecce, runs/newmarket_agg_signoff_1.rst),
+routed to the router's own end, passed routing, drc and LVS shorts.
 
-- A third pass, `make signoff` in the release clone at commit ef3e5a9 with
-  the repair rounds between global and detailed routing, passed the flow's
-  entry check before detailed routing for the first time (HS setup +24.5 ps
-  at the slow corner, hold -4.2 ps at the fast corner, placement
-  parasitics). Its detailed routing on 13 threads was down to 6
-  violations after nine passes and 4 h 22 min when this work was landed,
-  and that ended the run. So this pass has no GDS or sign-off yet
-  (runs/newmarket_agg_signoff_2.rst).
-- The M8/M9 mesh is at a 10.8 um pitch. On the second pass, routed with it,
-  sign-off's ir check reads 1.33% (VDD) and 1.27% (VSS) against 2%
-  (runs/newmarket_agg_ir_1.rst, runs/newmarket_agg_route_4.rst).
-- A post-route ECO on the first pass's routed top repaired slew, setup and
-  hold in rounds of one corner and one mode, but its incremental detailed
-  route did not converge (runs/newmarket_agg_eco_1.rst). The same repair
-  rounds now run between global and detailed routing, on global-route
-  parasitics and with margins (`flow/newmarket_agg/repair_rounds.tcl`).
+- The router's violations and its long passes lie where the clock-tree
+  stage's 6,730 hold cells and 1,259 clock buffers raise the cell density
+  of the east leg from the placer's 58% to 85 to 96% in 10 um bins. A trial
+  placement at a density of 0.40 kept those bins under 80% after the tree
+  but lost setup on global-route parasitics (-81.0 ps against -61.6 ps),
+  and its first repair round stopped on a global-route fault (GRT-0228); it
+  was not adopted (runs/newmarket_agg_signoff_3.rst).
+- The repair rounds run between global and detailed routing, on
+  global-route parasitics and with margins
+  (`flow/newmarket_agg/repair_rounds.tcl`), since a post-route ECO on the
+  first pass's routed top could not be routed in detail
+  (runs/newmarket_agg_eco_1.rst).
 - Sign-off's LVS wells item counts only the tap cells that the top's
   database instantiates, so the partitions' own taps count as none; it is a
   `tool:` row, and the own check `make check-wells` stands in (pass on the
-  first pass's GDS). Tried again with signoff 1.6d on the second pass's GDS,
-  the item still reads 1,196 untied n-wells, all inside the partitions.
+  first and fourth passes' GDS; the item reads 1,196 untied n-wells, all
+  inside the partitions, with signoff 1.6d).
 - The 8 unconstrained scan outputs come from the partition's HS view, which
   has no arc for the lane tree's pins (runs/newmarket_agg_views_1.rst).
 - In shift mode, hold from registers into the data inputs of scan flops and
@@ -69,13 +73,13 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
 | Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -48.1 ps setup (SS), hold -18.7 ps (SS), -17.8 ps (FF), -32.4 ps in shift (FF; -21.4 ps with the shift-mode exception) | lane sign-off, 929bb6b; top sign-off, first full pass, e79ecce; the same layout judged with 8bde511 |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -21.4 ps setup (SS, HS), hold -13.3 ps (FF, HS), -13.9 ps (FF, LS), -19.8 ps (FF, shift), worst paths from `isp_ready` (detailed routing stopped after three passes) | lane sign-off, 929bb6b, and the fourth pass; top sign-off, fourth pass, 4498455 |
 | Lane clock insertion, skew | 350 ps, 80 ps | 256 ps, 16.7 ps | lane sign-off |
-| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 574.8 ps, 95.0 ps flat on sign-off's extraction (HS, SS); lane trees 298.0 to 299.7 ps, skew 25.8 ps | check-clocks on the first full pass, e79ecce |
-| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top 48.1 ps at typical (54.1 ps at the slow corner, 45.8 ps at the fast corner) | lane sign-off; check-clocks on the first full pass, e79ecce (typical: `scripts/clock_tree.py --corners typical`, 9471e17, runs/own_checks.rst) |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | check-vt on the first full pass, e79ecce |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 2.29% (VDD), 2.13% (VSS) with the 21.6 um mesh; 1.33% (VDD) and 1.27% (VSS) with the 10.8 um mesh, routed | lane sign-off; top sign-off, first full pass, e79ecce; `signoff run --only ir` on the second pass, 48bd969 |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: detailed routing clean, DRC pass on the deck's 189 windows, LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row); `make check-wells`: all 2,576 n-wells reach a tap | lane sign-off; top sign-off, first full pass, e79ecce; check-wells on that GDS |
+| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 551.7 ps, 115.0 ps flat on sign-off's extraction (SS; 104.5 ps at FF); lane trees 297.5 to 299.6 ps, skew 25.8 ps; the first full pass read 574.8 ps and 95.0 ps | check-clocks on the fourth pass, 4498455 (first full pass, e79ecce) |
+| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top 85.0 ps at `u_bypass.safety_valid` (one pin; 90.6 ps at the slow corner, 82.8 ps at the fast corner); the first full pass read 48.1 ps | lane sign-off; top sign-off and check-clocks on the fourth pass, 4498455 |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | check-vt on the fourth pass, 4498455 |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% with the 10.8 um mesh (2.29% with the 21.6 um mesh of the first full pass) | lane sign-off; top sign-off, fourth pass, 4498455 (first full pass, e79ecce) |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top, with detailed routing stopped after three passes: 2,033 router violations and 286 shorts, 341 DRC markers in 13 rules that stock blocks do not break, 129 LVS shorts, all in the east leg; routed to the router's own end (first full pass) the top had none and passed DRC on the deck's 189 windows; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane sign-off; top sign-off, fourth pass, 4498455; first full pass, e79ecce; check-wells on both GDS |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane sign-off (bench) |
 | Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125) | check-switch, 412c7f4 |
@@ -97,32 +101,36 @@ without overflow.
 What is open: the top's closure to SIGNOFF PASS, and with it passing
 runs of the own checks on its final layout.
 
-- Detailed routing, sign-off and the own checks of the third pass, the
-  first layout to be routed with the repair rounds
-  (runs/newmarket_agg_signoff_2.rst). `make signoff` starts again from
-  global routing, because the route stage did not finish. On that
-  pass's global route the repair rounds took slow-corner setup from -61.6
-  to +3.0 ps and hold from -25.4 to +15.1 ps, and fast-corner hold from
-  -35.0 to -9.8 ps, all on global-route parasitics.
-- The registers behind `isp_ready` keep fast-corner hold misses: -9.8 ps in
-  HS and -20.7 ps in shift on global-route parasitics, with 15 to 58 ps of
-  slow-corner setup slack, where a delay cell costs about 50 ps at the
+- Detailed routing to a clean layout in a session. Run to the router's own
+  end, the top's detailed routing took 3 h 22 min (first full pass) and
+  more than 4.5 h without an end (third pass), so `make signoff` stops it
+  after three passes (1 h 54 min on 14 threads, 2,800 violations). The
+  violations and the long passes sit in the east leg, where the clock-tree
+  stage packs its hold cells and clock buffers to 85 to 96% cell density
+  (runs/newmarket_agg_signoff_3.rst).
+- The registers behind `isp_ready` miss hold at the fast corner (-13.3 ps
+  in HS, -19.8 ps in shift, sign-off of the fourth pass), with 15 to 58 ps
+  of slow-corner setup slack, where a delay cell costs about 50 ps at the
   slow corner for 12 ps at the fast one. The port budget counts from a
-  reference register whose clock path gets no reconvergence credit, and
-  these registers clock 20 to 37 ps after it at the fast corner but within
-  10 ps of it at the slow one. Moving their clock pins to earlier leaves
-  made both corners worse (runs/newmarket_agg_signoff_2.rst).
+  reference register on a gated branch (`u_bypass.g_entry[3]`) whose clock
+  path gets no reconvergence credit; on the global route these registers
+  clock about 40 ps after it at the fast corner and level with it at the
+  slow one, since more of their branch's delay is wire and more of the
+  reference's is cells. Moving their clock pins to earlier leaves made both
+  corners worse (runs/newmarket_agg_signoff_2.rst).
+- Setup -21.4 ps at SS (5 endpoints in the row counters), 5 pins over the
+  transition limit, and the clock pin of `u_bypass.safety_valid` at 85.0 ps
+  at typical.
 - The partition's views need arcs for the lane-tree pins (written with the
   master clocks), and the top's PHY budget must then count from the
   partition's lane registers: with such views the first pass's top misses
   PHY-input hold by up to 139.8 ps (runs/newmarket_agg_views_1.rst).
-- Flat timing over both levels (own check) still fails in shift on the first
-  pass: -37.0 ps from `isp_ready`, 90 endpoints, after the exceptions above;
-  and flat hold in HS is about 6 ps worse than the top's own.
-- A whole `make signoff` does not fit in one working session: the first
-  pass took 5 h 41 min to the end of the top's sign-off, and the third
-  pass's detailed routing alone ran more than 4 h 20 min on 13 threads
-  without finishing.
+- Flat timing over both levels (own check) fails in HS setup (-21.4 ps) and
+  in shift hold (-81.9 ps at typical, 91 to 103 endpoints, from
+  `isp_ready`), and the flat core skew is 115.0 ps at SS (fourth pass).
+- The top's floorplan check fails on its global placement, where one
+  placement-repair buffer lies in the notch; the detailed placement and
+  the final layout have none (fourth pass).
 - The top has no recorded sign-off figures (`record` row).
 
 ## Using the repository
