@@ -162,7 +162,13 @@ project's own build folder:
   incremental global route of its setup repair.
 
 Its detailed routing, the first pass alone on 5 threads, from the
-global route before the rounds: still running when this record was written.
+global route before the rounds, started at 10:22: 80% through at 11:10
+(48 min on 5 threads, about 240 thread-minutes, pin access included) with
+9,029 violations, where the pass's own run was 80% through about 23 min
+after its start on 14 threads (about 320 thread-minutes) with 10,954.
+Thread time at different thread counts is no clean comparison, and the
+trial was ended unfinished when this work was landed, so it does not say
+what the lower density does to the router's time.
 
 So the lower density relieves the crowding where the router works
 hardest, and costs setup on the longer wires; the repair round's
@@ -231,8 +237,10 @@ at ``u_bypass.safety_valid`` is new.
 
 The pending rows have since been written from this run: each miss above is
 on a row with its figure, the clock slew, routing, drc and LVS shorts rows
-new. A run of ``--only lvs,clocks,record,electrical`` on the same files
-with them was still running when this record was written.
+new. Partial runs on the same files with them (``--only
+lvs,clocks,record,electrical`` on 8 threads and ``--only
+routing,slack,constrained`` on 4) read each of those checks as open.
+drc was not run again, so its row has not been judged by a run.
 
 Own checks
 ----------
@@ -276,8 +284,8 @@ Not run, and why
 
 The top's detailed routing was not run to its end, so this pass does not
 say how many violations a full route of this layout leaves. The pending
-rows were not judged by a whole sign-off run; the partial run above is the
-only one made with them.
+rows were not judged by a whole sign-off run; the two partial runs above
+are the only ones made with them, and they left out drc.
 
 Figures of this record come from the release clone's logs and reports
 (``build/signoff_steps``, the flow's logs and reports, ``5_route_drc.rpt``,

@@ -13,12 +13,13 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
 **Status: the lane partition is signed off (SIGNOFF PASS); the top is not
 (SIGNOFF FAIL on its last full run; every miss of it is now on a pending
-row, which no whole run has judged yet).**
+row, which partial runs read as open, drc aside, and no whole run has
+judged yet).**
 The fourth pass, `make signoff` from a clean checkout on an empty build
 folder (commit 4498455, runs/newmarket_agg_signoff_3.rst), rebuilt both
 levels from the frozen RTL to their GDS and ran sign-off and the own checks
-on both, in 4 h 30 min from the first start (two restarts included). The partition: SIGNOFF PASS, 27 checks passed. The
-top: SIGNOFF FAIL with 21 checks passed (among them equivalence, gate-level
+on both, in 4 h 30 min from the first start (two restarts included). The
+partition: SIGNOFF PASS, 27 checks passed. The top: SIGNOFF FAIL with 21 checks passed (among them equivalence, gate-level
 simulation, the bench, mutants, crossings, ir at 1.33% and goals), failed
 routing, drc, lvs and clocks, open slack, electrical, constrained and
 record. `make signoff` now stops the top's detailed routing after its third
