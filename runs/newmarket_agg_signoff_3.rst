@@ -16,7 +16,7 @@ Attempts
 ==================== ========================================================
 Commit               Outcome
 ==================== ========================================================
-f75bfe2              Started at 06:06 (UTC, 2026-12-27), stopped by hand at
+f75bfe2              Started at 06:06 (UTC, 2026-12-27), stopped at
                      06:14, in the partition's placement, to take the next
                      commit: at the third pass's pace the whole run would not
                      end within the session.
@@ -162,16 +162,16 @@ project's own build folder:
   incremental global route of its setup repair.
 
 Its detailed routing, the first pass alone on 5 threads, from the
-global route before the rounds, started at 10:22: 80% through at 11:10
-(48 min on 5 threads, about 240 thread-minutes, pin access included) with
-9,029 violations, where the pass's own run was 80% through about 23 min
-after its start on 14 threads (about 320 thread-minutes) with 10,954.
-Thread time at different thread counts is no clean comparison, and the
-trial was ended unfinished when this work was landed, so it does not say
-what the lower density does to the router's time.
+global route before the rounds (so without the rounds' 2,099 cells),
+started at 10:22: 14,863 violations in 1 h 8 min 57 s, 5 h 19 min 56 s of
+CPU, against the pass's own 18,024 in 30 min 4 s on 14 threads, 5 h 5 min
+12 s of CPU. So the lower density left 18% fewer violations after the
+first pass, for about the same CPU time; what it does to the later passes
+was not tried.
 
 So the lower density relieves the crowding where the router works
-hardest, and costs setup on the longer wires; the repair round's
+hardest and leaves fewer violations, but it does not shorten the router's
+first pass, it costs setup on the longer wires, and the repair round's
 incremental route failed on it. It was not adopted.
 
 Top sign-off

@@ -101,3 +101,4 @@ newmarket_agg_signoff_3,signoff,-21.4,-45.8,-19.8,,2033,5840
 newmarket_agg_signoff_3,trial_density_040_cts_hs_slow,8.1,0.0,-1.4,,,
 newmarket_agg_signoff_3,trial_density_040_cts_hs_fast,192.8,0.0,-15.3,,,
 newmarket_agg_signoff_3,trial_density_040_grt_hs_slow,-81.0,-14211.2,,0,,
+newmarket_agg_signoff_3,trial_density_040_droute_pass0,,,,,14863,

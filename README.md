@@ -37,9 +37,10 @@ routed to the router's own end, passed routing, drc and LVS shorts.
   stage's 6,730 hold cells and 1,259 clock buffers raise the cell density
   of the east leg from the placer's 58% to 85 to 96% in 10 um bins. A trial
   placement at a density of 0.40 kept those bins under 80% after the tree
-  but lost setup on global-route parasitics (-81.0 ps against -61.6 ps),
-  and its first repair round stopped on a global-route fault (GRT-0228); it
-  was not adopted (runs/newmarket_agg_signoff_3.rst).
+  and left 18% fewer violations after the router's first pass, at the
+  same CPU time, but lost setup on global-route parasitics (-81.0 ps
+  against -61.6 ps), and its first repair round stopped on a global-route
+  fault (GRT-0228); it was not adopted (runs/newmarket_agg_signoff_3.rst).
 - The repair rounds run between global and detailed routing, on
   global-route parasitics and with margins
   (`flow/newmarket_agg/repair_rounds.tcl`), since a post-route ECO on the
