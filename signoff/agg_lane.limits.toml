@@ -50,3 +50,9 @@ name = ["scan_clk*"]
 modes = ["hs", "ls", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: 88.776 x 88.83 um, which holds the partition's
+# cells and three SRAMs at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7890

@@ -105,3 +105,10 @@ min = 100
 [[goal]]
 figure = "bench_max_bypass_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: the notched die whose core holds the four
+# partitions, six SRAMs and the top's own cells at 52% utilization,
+# 443.88 x 207.36 um as a bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 92050
