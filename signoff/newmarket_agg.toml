@@ -131,8 +131,8 @@ reason = "read data, held until the register port sees the acknowledge"
 # Latches
 [[allow]]
 what = "latch"
-names = ["scan_lockup19"]
-reason = "lockup latch where chain 19 passes from the core tree to the register port tree, so that the register tree captures the last core bit half a shift cycle later"
+names = ["scan_lockup*"]
+reason = "lockup latches where a chain passes from one clock group to another (a clock gate's registers, the free registers, or from the core tree to the register port tree), so that the next group captures the bit half a shift cycle after the launch"
 
 [[allow]]
 what = "unread_input"

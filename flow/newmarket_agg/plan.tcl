@@ -127,3 +127,38 @@ proc plan_place_clock_mux {} {
   }
   puts "plan: [llength $cells] core clock mux cells fixed from ($mux_x, $mux_y)"
 }
+
+# Move every placed cell that overlaps the notch or its margin out of it.
+# Global placement counts the notch's blockage as density only, and its
+# timing-driven buffering drops buffers at pin positions, so one placement
+# buffer (BUFx5) stood 2.3 um inside the notch's edge in the global
+# placement. Each cell goes to the nearer side, east of the notch or below
+# it, so that no stage's database holds a cell there.
+proc plan_clear_notch {} {
+  lassign $::top_plan(core_notch) keep_x0 keep_y0 keep_x1 keep_y1
+  set x0 [plan_dbu $keep_x0]
+  set y0 [plan_dbu $keep_y0]
+  set x1 [plan_dbu $keep_x1]
+  set y1 [plan_dbu $keep_y1]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set east [expr {$x1 - [$box xMin]}]
+    set down [expr {[$box yMax] - $y0}]
+    if {$east <= $down} {
+      $inst setLocation [expr {$x + $east}] $y
+    } else {
+      $inst setLocation $x [expr {$y - $down}]
+    }
+    incr moved
+    puts "plan: moved [$inst getName] out of the notch"
+  }
+  puts "plan: $moved cells moved out of the notch"
+}

@@ -160,7 +160,80 @@ proc scan_link {insts net} {
   return $net
 }
 
-# Stitch four chains by location once the cells are placed
+# The clock group of a scan flop: the clock gate that drives it, or "free"
+# for a flop on the tree's ungated branch. Stitching runs before the clock
+# tree, when each gate still drives its registers directly.
+proc scan_group_of {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return free
+}
+
+# Units of a chain: each gated group whole, and the free flops in tiles of
+# 20 um, each with its centroid
+proc scan_units {insts} {
+  set tile [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set members {}
+  foreach inst $insts {
+    set group [scan_group_of $inst]
+    if {$group eq "free"} {
+      lassign [$inst getLocation] x y
+      set group "free [expr {$x / $tile}] [expr {$y / $tile}]"
+    }
+    dict lappend members $group $inst
+  }
+  set units {}
+  dict for {key flops} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $flops]
+    lappend units [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lindex $key 0] $flops]
+  }
+  return $units
+}
+
+# Serpentine order of units by their centroids, in bands of 25 um
+proc scan_unit_order {units} {
+  set band [expr {25 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# A lockup latch clocked with the flop that launches into it, so that a
+# chain passes between clock groups half a shift cycle after the launch
+proc scan_lockup {name from net} {
+  lassign [$from getLocation] x y
+  set latch [scan_new_inst DLLx1_ASAP7_75t_R $name $x $y]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
+  set net [scan_new_net "${name}_q"]
+  [$latch findITerm Q] connect $net
+  return $net
+}
+
+# Stitch four chains once the cells are placed. Consecutive flops share a
+# clock group: each clock gate's registers follow one another, and the free
+# flops go in tiles. Where a chain passes from one group to another, a
+# lockup latch takes the bit, so that the skew between the groups' branches
+# needs no hold buffers in shift. The stitch by location alone crossed
+# groups at 6,886 of 8,437 links, where the clock-tree stage's hold repair
+# put 6,539 delay cells.
 proc scan_stitch {} {
   set block [ord::get_db_block]
   set trees {core {} register {}}
@@ -175,43 +248,53 @@ proc scan_stitch {} {
   set length [expr {($total + 3) / 4}]
   puts "scan: [llength $core] flops on the core tree, [llength $register] on the register tree"
 
-  # Split the core flops west to east, and give the last chain the register tree too
-  set by_x {}
-  foreach inst $core {
-    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
-  }
-  set core {}
-  foreach item [lsort -integer -index 0 $by_x] {
-    lappend core [lindex $item 1]
-  }
+  # Cut the core tree's units, in serpentine order, into chains of about
+  # equal length; the last chain takes the register tree too
   set groups {}
-  for {set chain 0} {$chain < 3} {incr chain} {
-    lappend groups [lrange $core [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set current {}
+  set count 0
+  foreach unit [scan_unit_order [scan_units $core]] {
+    set flops [lindex $unit 3]
+    if {[llength $groups] < 3 && $count > 0 && $count + [llength $flops] / 2 > $length} {
+      lappend groups $current
+      set current {}
+      set count 0
+    }
+    lappend current $unit
+    incr count [llength $flops]
   }
-  lappend groups [lrange $core [expr {3 * $length}] end]
+  lappend groups $current
 
-  foreach chain $::scan_chains group $groups {
-    set flops [scan_order $group]
-    if {$chain == 19} {
-      set tail [scan_order $register]
-    } else {
-      set tail {}
+  set latches 0
+  foreach chain $::scan_chains units $groups {
+    set net [scan_buffer_input "scan_in\[$chain\]"]
+    set previous ""
+    set previous_group ""
+    set flops 0
+    set first ""
+    foreach unit $units {
+      set group [lindex $unit 2]
+      set order [scan_order [lindex $unit 3]]
+      if {$previous ne "" && $group ne $previous_group} {
+        set net [scan_lockup "scan_lockup_${chain}_$latches" $previous $net]
+        incr latches
+      }
+      set net [scan_link $order $net]
+      if {$first eq ""} {
+        set first [lindex $order 0]
+      }
+      set previous [lindex $order end]
+      set previous_group $group
+      incr flops [llength $order]
     }
 
-    # Input buffer at the scan_in pin
-    set net [scan_buffer_input "scan_in\[$chain\]"]
-    set net [scan_link $flops $net]
-
     # Lockup latch where the chain passes from the core tree to the register tree
-    if {[llength $tail] > 0} {
-      set from [lindex $flops end]
-      lassign [$from getLocation] x y
-      set latch [scan_new_inst DLLx1_ASAP7_75t_R "scan_lockup$chain" $x $y]
-      [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
-      set net [scan_new_net "scan_lockup${chain}_q"]
-      [$latch findITerm Q] connect $net
+    if {$chain == 19 && [llength $register] > 0} {
+      set tail [scan_order $register]
+      set net [scan_lockup "scan_lockup$chain" $previous $net]
       set net [scan_link $tail $net]
+      set previous [lindex $tail end]
+      incr flops [llength $tail]
     }
 
     # Output buffer at the scan_out pin, in place of the tie-off
@@ -227,8 +310,9 @@ proc scan_stitch {} {
     set buffer [scan_new_inst BUFx2_ASAP7_75t_R "scan_out_${chain}_output_buffer" [expr {[$pin_box xMin] - 2000}] [$pin_box yMin]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_out
-    puts "scan: chain $chain has [expr {[llength $flops] + [llength $tail]}] flops, from [[lindex $flops 0] getName] to [[lindex [concat $flops $tail] end] getName]"
+    puts "scan: chain $chain has $flops flops in [llength $units] units, from [$first getName] to [$previous getName]"
   }
+  puts "scan: $latches lockup latches between clock groups"
 }
 
 # Remove a tie cell left without loads
