@@ -215,6 +215,41 @@ proc scan_unit_order {units} {
   return $ordered
 }
 
+# Nearest-neighbour order of a unit's flops, from the one nearest to the
+# chain's last flop. A gate's registers spread over about 50 um among other
+# gates' registers, where bands of 5 um gave SI nets of 112,000 um in all,
+# four times the stitch by location.
+proc scan_tour {insts from} {
+  set points {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y $inst]
+  }
+  if {$from ne ""} {
+    lassign [$from getLocation] cx cy
+  } else {
+    lassign [lindex [lsort -integer -index 0 $points] 0] cx cy
+  }
+  set ordered {}
+  while {[llength $points] > 0} {
+    set best 0
+    set best_d ""
+    set index 0
+    foreach point $points {
+      set d [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+      if {$best_d eq "" || $d < $best_d} {
+        set best $index
+        set best_d $d
+      }
+      incr index
+    }
+    lassign [lindex $points $best] cx cy inst
+    lappend ordered $inst
+    set points [lreplace $points $best $best]
+  }
+  return $ordered
+}
+
 # A lockup latch clocked with the flop that launches into it, so that a
 # chain passes between clock groups half a shift cycle after the launch
 proc scan_lockup {name from net} {
@@ -274,7 +309,7 @@ proc scan_stitch {} {
     set first ""
     foreach unit $units {
       set group [lindex $unit 2]
-      set order [scan_order [lindex $unit 3]]
+      set order [scan_tour [lindex $unit 3] $previous]
       if {$previous ne "" && $group ne $previous_group} {
         set net [scan_lockup "scan_lockup_${chain}_$latches" $previous $net]
         incr latches
