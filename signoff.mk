@@ -15,17 +15,11 @@ SIGNOFF_OWN = check-own
 SIGNOFF_LAST = image-final-newmarket_agg
 SIGNOFF_LOGS = build/signoff_steps
 
-# The top's detailed routing stops after this pass (numbered from 0, so 2
-# is the third). Run to its own end it took 3.4 hours (eight passes, first
-# full pass), and more than 4.5 hours without an end (ten passes, third
-# pass), which with the rest of the run is more than a working session.
-# From a clean checkout the partition's steps take about 64 minutes, the
-# top's steps up to detailed routing about an hour and its sign-off about
-# an hour. The first three passes (the router's passes that rip up every
-# net) took 2.4 hours on 13 threads in the third pass and left 2,800
-# violations, which sign-off then lists; a fourth took 34 minutes more.
-# Empty routes to the router's own end: make signoff SIGNOFF_ROUTE_LAST_PASS=
-SIGNOFF_ROUTE_LAST_PASS = 2
+# The top's detailed routing runs to the router's own end. A last pass
+# (numbered from 0, as the router prints them) can be set for a shorter
+# trial, for example make signoff SIGNOFF_ROUTE_LAST_PASS=2, and sign-off
+# then lists the violations that remain.
+SIGNOFF_ROUTE_LAST_PASS =
 
 .PHONY: signoff
 signoff: SHELL := /bin/bash

@@ -306,7 +306,7 @@ set hold_guard_ps [setting REPAIR_HOLD_GUARD_PS]
 set hold_cost_ps [setting REPAIR_HOLD_COST_PS]
 foreach step $steps {
   switch $step {
-    design { repair_design }
+    design { repair_design -slew_margin [setting REPAIR_SLEW_MARGIN_PCT] }
     setup { repair_timing -setup -setup_margin [expr {$setup_margin_ps * $units}] }
     hold {
       if {$corner eq "slow"} {

@@ -99,9 +99,9 @@ agg_top_timing = echo "$(1): timing in $(3) at $(4)" && \
     TIMING_SPEF=$(5) TIMING_REPORT=$(AGG_TOP_REPORTS)/timing_$(1)_$(3)_$(4).rpt > /dev/null && \
   head -6 $(AGG_TOP_REPORTS)/timing_$(1)_$(3)_$(4).rpt &&
 
-# Core clock budgets in ps, from the glitch-free mux output, flat across both levels
-AGG_TOP_CLOCK_RULES = --rule "core_tree insertion_min_ps|insertion_max_ps<=600" --rule "core_tree insertion_min_ps|skew_ps<=100" \
-  --rule "core_tree partition_pin_min_ps|partition_pin_max_ps<=350"
+# Core clock budgets in ps, from the glitch-free mux output, flat across
+# both levels: the partitions' registers count as flops of the tree
+AGG_TOP_CLOCK_RULES = --rule "core_tree insertion_min_ps|insertion_max_ps<=600" --rule "core_tree insertion_min_ps|skew_ps<=100"
 
 # Detailed routing starts from a global route without overflow (global_route
 # stops otherwise) and with slack within these bounds, in ps
@@ -160,10 +160,9 @@ AGG_TOP_ROUTE_ANYWAY ?= 0
 AGG_TOP_ROUTE_THREADS = 14
 
 # Last detailed routing pass, numbered from 0 as the router prints them
-# (its -droute_end_iter): empty lets the router run to its own end. make
-# signoff sets one (SIGNOFF_ROUTE_LAST_PASS in signoff.mk), so that a whole
-# pass from a clean checkout ends within a working session; sign-off's
-# routing and drc checks then list the violations that remain.
+# (its -droute_end_iter): empty lets the router run to its own end, as
+# make signoff does. A trial can stop earlier; sign-off's routing and drc
+# checks then list the violations that remain.
 AGG_TOP_ROUTE_LAST_PASS ?=
 
 # Repair rounds between global and detailed routing
@@ -190,6 +189,12 @@ AGG_TOP_ROUTE_LAST_PASS ?=
 # as it was in 5_1_grt_unrepaired.odb.
 AGG_TOP_REPAIR_ROUNDS = slow:hs:design+setup+hold fast:hs:hold fast:shift:hold slow:hs:design+setup+hold
 AGG_TOP_REPAIR_SETUP_MARGIN_PS = 25
+# Slew is repaired to 40% under the limit. Global-route parasitics read
+# 285 to 366 ps on the register port's write-data nets to the four
+# partitions (reg_wdata[121] and [124] to [127], about 300 um each), where
+# sign-off's extraction of the fourth pass read 350 to 411 ps against the
+# 320 ps limit; with no margin the rounds left them as they were.
+AGG_TOP_REPAIR_SLEW_MARGIN_PCT = 40
 AGG_TOP_REPAIR_HOLD_MARGIN_PS = 15
 agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1_grt_unrepaired.odb && \
   rm -f $(AGG_TOP_REPORTS)/repair_*.rpt $(AGG_TOP_REPORTS)/repair_slow_slack.txt $(AGG_TOP_REPORTS)/repair_fast_left.txt && \
@@ -202,6 +207,7 @@ agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1
       RUN_LOG_NAME_STEM=5_1_grt_repair_$$round REPAIR_IN=$$input REPAIR_OUT=$$output \
       REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_STEPS="$${steps//+/ }" \
       REPAIR_SETUP_MARGIN_PS=$(AGG_TOP_REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_MARGIN_PS=$(AGG_TOP_REPAIR_HOLD_MARGIN_PS) \
+      REPAIR_SLEW_MARGIN_PCT=$(AGG_TOP_REPAIR_SLEW_MARGIN_PCT) \
       REPAIR_HOLD_GUARD_PS=$$(test $$corner = slow && echo 60 || echo 20) REPAIR_HOLD_COST_PS=50 \
       REPAIR_FAST_CELL_PS=12 REPAIR_SLACK_FILE=$(AGG_TOP_REPORTS)/repair_slow_slack.txt \
       REPAIR_LEFT_FILE=$(AGG_TOP_REPORTS)/repair_fast_left.txt \
@@ -243,11 +249,14 @@ final-newmarket_agg: route-newmarket_agg
 	    $(AGG_TOP_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	    $(call agg_top_timing,final,$(AGG_TOP_RESULTS)/6_final.odb,hs,slow,$(AGG_TOP_RESULTS)/6_final.spef) true'
 
-# Picture of the final layout
+# Pictures of the final layout: cells by unit, without the mesh and fill,
+# and the east leg's cell density in 10 um bins
 image-final-newmarket_agg: final-newmarket_agg
-	@echo "image-final-newmarket_agg: picture of the final layout"
-	@cd $(CURDIR) && AGG_TOP_WORK=$(AGG_TOP_WORK) AGG_TOP_IMAGE_STAGE=6_final AGG_TOP_IMAGE=runs/newmarket_agg.png AGG_TOP_IMAGE_WIDTH=2000 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(AGG_TOP_DIR)/image.tcl
+	@echo "image-final-newmarket_agg: pictures of the final layout"
+	@cd $(CURDIR) && AGG_TOP_IMAGE_ODB=$(AGG_TOP_RESULTS)/6_final.odb AGG_TOP_IMAGE=runs/newmarket_agg.png AGG_TOP_IMAGE_WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_init -exit -gui $(AGG_TOP_DIR)/image_units.tcl
+	@cd $(CURDIR) && AGG_TOP_IMAGE_ODB=$(AGG_TOP_RESULTS)/6_final.odb AGG_TOP_IMAGE=runs/newmarket_agg_density.png AGG_TOP_IMAGE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_init -python $(AGG_TOP_DIR)/image_density.py
 
 # Sign-off of the final layout, with the partition views that the layout
 # was built with. It took about 56 minutes on six threads for the first
