@@ -30,8 +30,10 @@ that covers the case. The table records no results.
        Gray code. An entry that meets a full buffer is dropped and counted per
        context.
      - ``drift`` at +300 and -300 ppm with 1-word and 255-word slots (no lost
-       or repeated word, drop counters at 0), and the overflow case of
-       ``isp_stall`` with its counters compared with the model.
+       or repeated word, drop counters at 0), the overflow case of
+       ``isp_stall`` with its counters compared with the model, and
+       ``read_marks`` (idle entries skipped without strobes above the high
+       mark, a 255-word slot delivered to its end below the low mark).
    * - R2
      - Frame and line flags and the CRC came in the trailer, after up to 127
        entries of the slot had left. A slot that failed its CRC reached the

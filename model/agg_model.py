@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from line_format import self_test  # noqa: E402
-from lane_model import sched_fields  # noqa: E402
+from lane_model import sched_fields, KIND_PAYLOAD  # noqa: E402
 from scenario import (  # noqa: E402
     Scenario, LineFlags, entry_value, standard_schedule, sparse_schedule,
     read_contexts, lane_sched, lane_ctrl, lane_status, lane_clear, lane_drops,
@@ -748,6 +748,135 @@ def rate_switch(name, mode, seed, contexts):
     return sc
 
 
+# Superframes cut after a header index error, the next one sent at once
+def resync(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=1, lines_per_frame=3)
+    tables = {}
+    for lane in range(4):
+        used = rng.sample(range(contexts), 4)
+        tables[lane] = [entry_value(1, rng.choice(used)) for _ in range(64)]
+    sc.setup(standard_schedule(rng), tables)
+    sc.phase("resync")
+    sc.op("start", ALL_LANES)
+    for lane in range(4):
+        stim = sc.lanes[lane]
+        table = tables[lane]
+        stim.lead_in()
+        stim.superframe()
+        for number in range(6):
+            # Send the next sync word two or three words after the bad
+            # header: the lane hunts again from the second word, and a lane
+            # that went on counting slots while hunting would take the sync
+            # word as a trailer or a header.
+            slot = rng.randrange(4, 60)
+            stop = header_offset(table, slot) + 2 + number % 2
+            stim.superframe(errors={slot: "index"}, stop=stop)
+            stim.superframe()
+        stim.superframe(close=True)
+        stim.lead_out()
+    sc.op("wait_hold", ALL_LANES)
+    finish(sc)
+    return sc
+
+
+def delivered_words(stim, context, last_word):
+    """Payload words of a context that the model writes up to a word."""
+    lane = stim.model()
+    return sum(bin(entry.keep).count("1") for entry in lane.entries
+               if entry.kind == KIND_PAYLOAD and entry.context == context
+               and entry.word <= last_word
+               and stim.class_at(entry.word) == EXACT)
+
+
+# Idle skip above the high mark, and a slot popped to its end below the low mark
+def read_marks(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=1, lines_per_frame=2)
+    long_length = 255
+    tables = {}
+    live = {}
+    for lane in range(4):
+        long_context, short_context = rng.sample(range(contexts), 2)
+
+        # Start with every context out of range, so that nothing is written
+        table = [entry_value(1, contexts), entry_value(long_length, contexts)]
+        for slot in range(2, 64):
+            table.append(entry_value(1 if slot % 2 == 0 else 12, contexts))
+        tables[lane] = table
+
+        # Deliver the long slot and the 1-word slots later. One entry every
+        # 17 words moves the write pointer within 64 core cycles, so the low
+        # mark always holds.
+        live[lane] = [(1, entry_value(long_length, long_context))]
+        live[lane] += [(slot, entry_value(1, short_context))
+                       for slot in range(2, 64, 2)]
+
+    # Hold the strobes, with the high mark at 0
+    sc.setup(standard_schedule(rng), tables, marks=(4, 0))
+    sc.write(HUB_CTRL, 0)
+
+    # Idle entries only: each one at the head is dropped without a strobe
+    sc.phase("idle skip")
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 2)
+    sc.op("wait_hold", ALL_LANES)
+
+    # Slots delivered live, then a full buffer of one slot's entries
+    sc.phase("full")
+    for lane in range(4):
+        stim = sc.lanes[lane]
+        for slot, value in live[lane]:
+            sc.write(lane_sched(lane, slot), value)
+            sc.lane_event(lane, ("sched", slot, value))
+            stim.tx_table[slot] = value
+        sc.map_streams(lane, sorted({sched_fields(value)[1]
+                                     for _, value in live[lane]}))
+    sc.op("start", ALL_LANES)
+    for lane in range(4):
+        stim = sc.lanes[lane]
+        stim.lead_in()
+        frame = stim.superframe()
+        # Let every entry after the long slot meet a full buffer: its 128
+        # entries fill the buffer exactly once the idle entries are skipped.
+        trailer = frame["headers"][1] + long_length + 1
+        stim.classes.append((trailer + 1, EB_DROP))
+        stim.superframe()
+        stim.lead_out()
+    sc.op("wait_hold", ALL_LANES)
+    sc.write(HUB_CTRL, 1)
+    sc.op("drain", 300)
+
+    # The long slot starts at the low mark and goes on below it
+    sc.phase("mid slot")
+    for lane in range(4):
+        sc.sync_enable(lane, 1, marks=(100, 120))
+        sc.lanes[lane].set_class(EXACT)
+    sc.op("start", ALL_LANES)
+    due = {}
+    for lane in range(4):
+        stim = sc.lanes[lane]
+        stim.lead_in()
+        frame = stim.superframe()
+        trailer = frame["headers"][1] + long_length + 1
+        stim.superframe(close=True)
+        stim.lead_out()
+        due[lane] = trailer
+    for lane in range(4):
+        stim = sc.lanes[lane]
+        context = sched_fields(live[lane][0][1])[1]
+        # Check the long slot 700 ns after its trailer: about 100 entries
+        # wait there, and a strobe comes at least every 5 core cycles.
+        sc.op("wait_word", lane, due[lane] + 280)
+        sc.op("delivered", lane, context,
+              delivered_words(stim, context, due[lane]))
+    sc.op("wait_hold", ALL_LANES)
+    finish(sc)
+    return sc
+
+
 RUNS = {
     "workload_hs": (workload, "hs", 11),
     "workload_ls": (workload, "ls", 12),
@@ -761,6 +890,8 @@ RUNS = {
     "schedules": (schedules, "hs", 71),
     "resets": (resets, "hs", 81),
     "rate_switch": (rate_switch, "hs", 91),
+    "resync": (resync, "hs", 101),
+    "read_marks": (read_marks, "hs", 111),
 }
 
 

@@ -74,7 +74,7 @@ OPS = {
     "latency": 0x15, "bypass_window": 0x16, "burst": 0x17,
     "first_mark": 0x18, "first_gap": 0x19, "safety_run": 0x1A,
     "cut_access": 0x1B, "reset_read": 0x1C, "test_mode": 0x1D,
-    "freeze": 0x1E,
+    "freeze": 0x1E, "delivered": 0x1F,
 }
 
 READY_LOW, READY_HIGH, READY_RANDOM, READY_TOGGLE = range(4)

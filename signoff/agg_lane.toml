@@ -36,6 +36,14 @@ model = ["tb/models/fakeram7_64x21.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# Directed cases beyond the bench's twelve runs, on the same bench
+[[extra_bench]]
+top = "newmarket_agg_tb"
+files = ["rtl/mem_out_sched_256x32.sv", "rtl/agg_clocking.sv", "rtl/agg_reg_port.sv", "rtl/agg_regs.sv",
+         "rtl/agg_out_sched.sv", "rtl/agg_mux.sv", "rtl/agg_stage.sv", "rtl/agg_bypass.sv",
+         "rtl/agg_counters.sv", "rtl/newmarket_agg.sv", "tb/newmarket_agg_tb.sv"]
+plusargs = ["+test=resync", "+test=read_marks"]
+
 # Register bus bits that no lane register holds
 [[allow]]
 what = "unread_input"

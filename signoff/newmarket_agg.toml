@@ -47,6 +47,12 @@ lef = "$lane_views/agg_lane.lef"
 gds = "$lane_gds"
 lib = { slow = "$lane_views/agg_lane_hs_slow.lib", typical = "$lane_views/agg_lane_hs_typical.lib", fast = "$lane_views/agg_lane_hs_fast.lib" }
 
+# Directed cases beyond the bench's twelve runs, on the same bench
+[[extra_bench]]
+top = "newmarket_agg_tb"
+files = ["tb/newmarket_agg_tb.sv"]
+plusargs = ["+test=resync", "+test=read_marks"]
+
 # Scan chains are stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

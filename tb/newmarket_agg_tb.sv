@@ -41,6 +41,7 @@ module newmarket_agg_tb;
   localparam logic [7:0] OP_RESET_READ = 8'h1C;
   localparam logic [7:0] OP_TEST_MODE = 8'h1D;
   localparam logic [7:0] OP_FREEZE = 8'h1E;
+  localparam logic [7:0] OP_DELIVERED = 8'h1F;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -1158,6 +1159,16 @@ module newmarket_agg_tb;
         OP_RESET_READ: reset_read(int'(a), b, c, int'(d));
         OP_TEST_MODE: test_mode(b, c);
         OP_FREEZE: freeze(int'(a));
+        OP_DELIVERED: begin
+          // Only a slot boundary waits for the low mark, so a slot's words
+          // follow its trailer at the strobe rate
+          if (delivered_words[a][b] < c)
+            fail($sformatf("lane %0d ctx %0d: %0d words delivered by now, expected at least %0d",
+                           a, b, delivered_words[a][b], c));
+          else
+            $display("%s lane %0d ctx %0d: %0d words delivered, at least %0d due", now(), a, b,
+                     delivered_words[a][b], c);
+        end
         default: fail($sformatf("unknown script op %h at %0d", op, pc));
       endcase
     end

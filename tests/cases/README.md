@@ -5,6 +5,9 @@ written by `python3 model/agg_model.py`, which also prints a summary of every
 run. Write one run again with `python3 model/agg_model.py --run NAME`. The
 first line of each file names the command that wrote it.
 
+The bench holds twelve runs, so `resync` and `read_marks` are run as an extra
+bench of the same testbench, listed in both sign-off configurations.
+
 | File          | Line format (hex)                                          |
 |---------------|------------------------------------------------------------|
 | `laneN.hex`   | 9 digits: `[33]` segment end, `[32]` lock, `[31:0]` word   |
