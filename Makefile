@@ -31,6 +31,7 @@ help:
 	@echo "  make clean-agg_lane      remove the lane's build folder"
 	@echo "Top level (newmarket_agg): synth-, floorplan-, place-, cts-, route-, final-, image-final- and signoff-newmarket_agg"
 	@echo "  make signoff             both levels to GDS, sign-off of each and the own checks"
+	@echo "  make pin-order-newmarket_agg  pin-order tables of the top's final layout into the integration guide"
 	@echo "  make check-own           own checks of the final layouts (scan, flat timing, clocks, Vt, four-state, switches, floorplan, n-well taps)"
 	@echo "  make ci                  what continuous integration runs"
 

@@ -51,16 +51,33 @@ ci-top-early:
 	  signoff run signoff/newmarket_agg.toml --early $(TOP_SYNTH_NETLIST) -j 2 --out $(CI_OUT)/top_early; \
 	} > $(CI_OUT)/$@.log 2>&1 && touch $(CI_OUT)/$@.pass; tail -3 $(CI_OUT)/$@.log
 
-# Floorplan and scan targets of a placed database
+# Floorplan and scan targets of a placed database. The top's check also holds
+# its pins to the pin-order tables of the integration guide.
 CHECK_ODB ?= $(LANE_GP_ODB)
+PIN_ORDER_GUIDE = doc/integration.rst
 
 .PHONY: check-floorplan-agg_lane check-floorplan-newmarket_agg selftest-floorplan
 check-floorplan-agg_lane:
 	openroad -python -exit scripts/check_floorplan.py agg_lane $(CHECK_ODB) flow/agg_lane/config.mk stitched
 
 check-floorplan-newmarket_agg:
-	openroad -python -exit scripts/check_floorplan.py newmarket_agg $(CHECK_ODB) flow/newmarket_agg/config.mk
+	openroad -python -exit scripts/check_floorplan.py newmarket_agg $(CHECK_ODB) flow/newmarket_agg/config.mk \
+	  --pins $(PIN_ORDER_GUIDE)
 
 # Run the floorplan check on a broken copy, which it must reject
 selftest-floorplan:
 	@scripts/selftest_floorplan.sh $(CHECK_ODB)
+
+# Pin-order tables of the top's final layout
+PIN_ORDER_ODB ?= build/flow/newmarket_agg/results/asap7/newmarket_agg/base/6_final.odb
+
+.PHONY: pin-order-newmarket_agg check-pin-order-newmarket_agg selftest-pin-order
+pin-order-newmarket_agg:
+	openroad -python -exit scripts/pin_order.py $(PIN_ORDER_ODB) --write $(PIN_ORDER_GUIDE)
+
+check-pin-order-newmarket_agg:
+	openroad -python -exit scripts/pin_order.py $(PIN_ORDER_ODB) --check $(PIN_ORDER_GUIDE)
+
+# Move one pin in a copy of the top, which the comparison must reject
+selftest-pin-order:
+	@scripts/selftest_pin_order.sh $(PIN_ORDER_ODB)

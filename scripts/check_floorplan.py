@@ -1,8 +1,9 @@
 # Floorplan and scan target check
 #
-# Run as: openroad -python -exit scripts/check_floorplan.py -- LEVEL ODB CONFIG [SCAN]
+# Run as: openroad -python -exit scripts/check_floorplan.py -- LEVEL ODB CONFIG [SCAN] [--pins GUIDE]
 # LEVEL is agg_lane or newmarket_agg, ODB a placed database, CONFIG the level's
 # ORFS config.mk (with the .mk files beside it), and SCAN "stitched" when the chains must already be there.
+# GUIDE is a document with pin-order tables (scripts/pin_order.py), which every pin must match.
 
 import fnmatch
 import glob
@@ -11,6 +12,8 @@ import re
 import sys
 
 import odb
+
+import pin_order
 
 TARGETS = {
     "agg_lane": {
@@ -150,13 +153,24 @@ def trace_chain(bterm):
 
 
 def main(argv):
+    guide = None
+    if "--pins" in argv:
+        at = argv.index("--pins")
+        if at + 1 >= len(argv):
+            print("usage: check_floorplan.py LEVEL ODB CONFIG [stitched] [--pins GUIDE]")
+            return 2
+        guide = argv[at + 1]
+        argv = argv[:at] + argv[at + 2:]
     if len(argv) < 3:
-        print("usage: check_floorplan.py LEVEL ODB CONFIG [stitched]")
+        print("usage: check_floorplan.py LEVEL ODB CONFIG [stitched] [--pins GUIDE]")
         return 2
     level, odb_path, config = argv[0], argv[1], argv[2]
     stitched = len(argv) > 3 and argv[3] == "stitched"
     target = TARGETS[level]
     print(f"floorplan check: {level} on {odb_path}", flush=True)
+    if not os.path.isfile(odb_path):
+        print(f"FAIL: no database {odb_path}")
+        return 1
 
     db = odb.dbDatabase.create()
     odb.read_db(db, odb_path)
@@ -234,6 +248,14 @@ def main(argv):
             if level == "newmarket_agg" and side == "north" and x < target["notch"][0] * die_w:
                 check(False, f"pin {name} at x {x:.1f} is over the notch, not on the east leg")
     check(not [text for text in failures if text.startswith("pin ")], "every pin on its edge and layer")
+
+    # Pins against the guide's tables
+    if guide:
+        print(f"comparing the pins with the pin-order tables of {guide}", flush=True)
+        found, listed = pin_order.compare(block, guide)
+        for text in found:
+            check(False, f"pin order: {text}")
+        check(not found, f"pins as in the pin-order tables ({listed} listed, {len(found)} differences)")
 
     # Macro orientation
     if "mirrored_pair" in target:

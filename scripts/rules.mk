@@ -22,7 +22,7 @@ OWN_CHECKS = check-scan-agg_lane check-scan-newmarket_agg check-flat-timing chec
   check-four-state check-switch check-floorplan-agg_lane check-floorplan-newmarket_agg check-wells \
   check-shift-cuts
 OWN_SELFTESTS = selftest-scan selftest-flat-timing selftest-clocks selftest-vt \
-  selftest-four-state selftest-switch selftest-floorplan selftest-wells selftest-shift-cuts
+  selftest-four-state selftest-switch selftest-floorplan selftest-pin-order selftest-wells selftest-shift-cuts
 
 .PHONY: check-scan-agg_lane check-scan-newmarket_agg check-flat-timing check-clocks check-vt check-wells \
   check-shift-cuts selftest-scan selftest-flat-timing selftest-clocks selftest-vt selftest-wells \

@@ -170,6 +170,8 @@ Other targets:
 | `make check-wells`, `make check-shift-cuts` | n-well taps of the top's GDS at every level (stands in for sign-off's wells item); proof that the shift-mode hold exceptions (top and flat) change no chain |
 | `make check-four-state`, `make check-switch` | Icarus reset check, ten live rate switches with pulse widths |
 | `make check-floorplan-agg_lane`, `make selftest-floorplan` | floorplan and scan targets, and the check's self-test |
+| `make check-floorplan-newmarket_agg CHECK_ODB=...` | the top's floorplan targets on a floorplan, placed or final database, with its pins held to the integration guide's pin-order tables |
+| `make pin-order-newmarket_agg`, `make selftest-pin-order` | pin-order tables of the top's final layout written into the integration guide, and the comparison's self-test on a copy with one pin moved |
 
 ## Layout of the repository
 
