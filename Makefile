@@ -33,6 +33,8 @@ help:
 	@echo "  make signoff             both levels to GDS, sign-off of each and the own checks"
 	@echo "  make pin-order-newmarket_agg  pin-order tables of the top's final layout into the integration guide"
 	@echo "  make check-own           own checks of the final layouts (scan, flat timing, clocks, Vt, four-state, switches, floorplan, n-well taps)"
+	@echo "  make handoff             hand-off views of both levels from the last sign-off in build/handoff (HANDOFF_BUILD=folder to read another)"
+	@echo "  make check-handoff       read the hand-off's Liberty and LEF views back against each level's netlist"
 	@echo "  make ci                  what continuous integration runs"
 
 # ==============================================================================
@@ -259,3 +261,4 @@ include tests/rules.mk
 -include scripts/rules.mk
 include ci.mk
 include signoff.mk
+include flow/handoff.mk

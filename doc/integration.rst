@@ -265,19 +265,48 @@ again within two superframes of lock.
 Hand-off views
 --------------
 
-The views below are built by the project's flow. The make targets that build
-them will be named in a later release of this guide.
+``make handoff`` writes the views of both levels from the final databases of
+one sign-off run into ``build/handoff``, one folder a level, and ``make
+check-handoff`` reads them back. ``manifest.json`` names each file with its
+size and checksum, the stage and database that produced it, and the commit
+of the checkout whose sign-off it comes from. Modes are ``hs``, ``ls`` and
+``shift``; corners are ``slow`` (SS), ``fast`` (FF) and ``typical`` (TT).
 
-======== =====================================================================
-View     Contents
-======== =====================================================================
-GDS      layout of ``newmarket_agg`` with the four ``agg_lane`` instances
-LEF      abstract with the notched outline, pins and routing obstructions
-Liberty  timing model of the ports, for each mode
-Netlist  gate-level Verilog of ``newmarket_agg`` and ``agg_lane``, scan stitched
-SPEF     parasitics of the top and of ``agg_lane``
-SDC      constraints for ``hs``, ``ls`` and ``shift``
-======== =====================================================================
+======== ======================================= ================================================
+View     Files, for LEVEL ``newmarket_agg``      Contents
+         or ``agg_lane``
+======== ======================================= ================================================
+GDS      ``LEVEL.gds``                           layout; the top's holds the four ``agg_lane``
+                                                 instances
+LEF      ``LEVEL.lef``                           abstract with the outline, pins and routing
+                                                 obstructions
+Liberty  ``LEVEL_MODE_CORNER.lib``               timing model of the ports, one a mode and corner
+Netlist  ``LEVEL.v``, ``LEVEL.pg.v``             gate-level Verilog, scan stitched, without and
+                                                 with supply pins; fill, tap and decap cells
+                                                 included
+SPEF     ``LEVEL_CORNER.spef``                   parasitics as sign-off extracted them
+SDC      ``LEVEL_MODE_CORNER.sdc``               constraints as sign-off read them, in ps
+======== ======================================= ================================================
+
+Read them with these points in mind:
+
+- ASAP7 has one set of extraction rules, so the three SPEF files of a level
+  are one extraction.
+- Each SDC file is written from the constraints of its mode as sign-off
+  reads them, with the tree built. Its port budgets count from a reference
+  register that was chosen at that corner, so use the file of the corner
+  you time.
+- A timing model is written at one corner, with the corner's parasitics and
+  without driving cells on the ports. Its supply pins are ``pg_pin`` groups.
+  The top's models are timed with the partition's models of the same mode
+  and corner.
+- In the partition's own sign-off constraints the lane tree runs on two
+  clocks generated on the lane mux output inside the block, which a model
+  cannot carry. Its models take the lane tree on ``rx_clk`` and ``ref_clk``
+  instead, so that the PHY data and the lane tree's scan ends have arcs on
+  both.
+- A pin without an arc is held by the mode's case analysis or reaches no
+  cell. ``build/handoff/check`` lists the arcs of every pin in every mode.
 
 The SRAMs are the ASAP7 kit's fakeram7 and fakeregfile macros. The kit gives
 them LEF and Liberty views but no layout, so the GDS holds no drawn SRAM cells.

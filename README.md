@@ -167,6 +167,7 @@ Other targets:
 | `make cts-newmarket_agg` ... `make final-newmarket_agg`, `make signoff-newmarket_agg` | top clock tree, global routing, repair rounds, detailed routing, GDS and sign-off |
 | `make signoff` | both levels from RTL to GDS, the sign-off of each (the lane's alongside the top's flow) and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss; the top's detailed routing stops after its third pass (`SIGNOFF_ROUTE_LAST_PASS = 2`), so that the whole run fits in a working session, and `make signoff SIGNOFF_ROUTE_LAST_PASS=` routes to the router's own end |
 | `make check-own`, `make selftest-own` | own checks of the final layouts, and each check on a broken input |
+| `make handoff`, `make check-handoff`, `make selftest-handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels from the last sign-off in `build/handoff` (`HANDOFF_BUILD=` reads another build folder); the views read back against the netlists, and the check on a broken copy |
 | `make check-wells`, `make check-shift-cuts` | n-well taps of the top's GDS at every level (stands in for sign-off's wells item); proof that the shift-mode hold exceptions (top and flat) change no chain |
 | `make check-four-state`, `make check-switch` | Icarus reset check, ten live rate switches with pulse widths |
 | `make check-floorplan-agg_lane`, `make selftest-floorplan` | floorplan and scan targets, and the check's self-test |
