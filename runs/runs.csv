@@ -102,3 +102,20 @@ newmarket_agg_signoff_3,trial_density_040_cts_hs_slow,8.1,0.0,-1.4,,,
 newmarket_agg_signoff_3,trial_density_040_cts_hs_fast,192.8,0.0,-15.3,,,
 newmarket_agg_signoff_3,trial_density_040_grt_hs_slow,-81.0,-14211.2,,0,,
 newmarket_agg_signoff_3,trial_density_040_droute_pass0,,,,,14863,
+newmarket_agg_signoff_4,cts_hs_slow,19.4,0.0,7.0,,,
+newmarket_agg_signoff_4,cts_hs_fast,176.3,0.0,-0.1,,,
+newmarket_agg_signoff_4,grt,,,,0,,
+newmarket_agg_signoff_4,grt_repaired_hs_slow,2.2,0.0,7.0,,,
+newmarket_agg_signoff_4,grt_repaired_hs_fast,,,9.3,,,
+newmarket_agg_signoff_4,grt_repaired_shift_fast,,,0.0,,,
+newmarket_agg_signoff_4,droute_pass0,,,,,20239,
+newmarket_agg_signoff_4,droute_pass1,,,,,4052,
+newmarket_agg_signoff_4,droute_pass2,,,,,3218,
+newmarket_agg_signoff_4,droute_pass3,,,,,187,
+newmarket_agg_signoff_4,droute_pass4,,,,,44,
+newmarket_agg_signoff_4,droute_pass5,,,,,4,
+newmarket_agg_signoff_4,droute_pass6,,,,,3,
+newmarket_agg_signoff_4,droute_pass7,,,,,3,
+newmarket_agg_signoff_4,droute_pass8,,,,,0,
+newmarket_agg_signoff_4,final_hs_slow,-15.6,-89.2,-9.1,,,
+newmarket_agg_signoff_4,signoff,-15.6,-89.2,-5.2,,4,4859

@@ -9,38 +9,51 @@ OpenROAD-flow-scripts as two levels: the lane partition `agg_lane`, hardened
 once and placed four times, and the top `newmarket_agg`. The core clock runs
 at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
-![Placed top level: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest](runs/newmarket_agg_place.png)
+![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (fifth pass)](runs/newmarket_agg.png)
 
 **Status: the lane partition is signed off (SIGNOFF PASS); the top is not
-(SIGNOFF FAIL on its last full run; every miss of it is now on a pending
-row, which partial runs read as open, drc aside, and no whole run has
-judged yet).**
-The fourth pass, `make signoff` from a clean checkout on an empty build
-folder (commit 4498455, runs/newmarket_agg_signoff_3.rst), rebuilt both
-levels from the frozen RTL to their GDS and ran sign-off and the own checks
-on both, in 4 h 30 min from the first start (two restarts included). The
-partition: SIGNOFF PASS, 27 checks passed. The top: SIGNOFF FAIL with 21 checks passed (among them equivalence, gate-level
-simulation, the bench, mutants, crossings, ir at 1.33% and goals), failed
-routing, drc, lvs and clocks, open slack, electrical, constrained and
-record. `make signoff` now stops the top's detailed routing after its third
-pass, so that the run fits in a working session; the 2,800 violations that
-the router leaves there cause the routing, drc and LVS-shorts misses. The
-others: setup -21.4 ps at SS, hold down to -19.8 ps at FF from `isp_ready`,
-5 pins over the transition limit, one clock pin at 85.0 ps at typical, the
-8 scan outputs unconstrained, and LVS wells, which is a sign-off fault
-(below). Own checks: 8 of 11 passed; flat timing, flat clock skew (115.0 ps)
-and the top's floorplan check (one cell in the notch at global placement)
-failed. The first full pass (commit e79ecce, runs/newmarket_agg_signoff_1.rst),
-routed to the router's own end, passed routing, drc and LVS shorts.
+(its last full run read SIGNOFF FAIL, 21 checks passed; every miss is on a pending row, and the checks that failed beyond them were pending rows that now pass, which are removed).**
+The fifth pass, `make signoff` at commit c918143 (runs/newmarket_agg_signoff_4.rst),
+rebuilt the top from its RTL to its GDS and ran sign-off and the own checks
+at both levels. It ran in the same checkout as the partition's steps, which
+had run from an empty build folder at commit 04b2a51 with the same
+partition inputs, and which it reused by content (the partition's own
+sign-off ran again in the pass). The top's detailed routing ran to the
+router's own end and finished clean after nine passes in 2 h 21 min on 14
+threads; the top's steps took 3 h 21 min in all, sign-off included.
+The partition: SIGNOFF PASS, 28 checks passed. The top: routing, drc
+(but for 4 markers of one rule), lvs (but for the wells item, a sign-off
+fault), electrical, ir (1.33%), power, equivalence, gate-level simulation,
+the bench, mutants and the rest pass. Figures of the final layout: the
+east leg's fullest 10 um bin is 73% (3 bins above 70%; 68.5% after the
+tree), shown in runs/newmarket_agg_density.png. What remains:
 
-- The router's violations and its long passes lie where the clock-tree
-  stage's 6,730 hold cells and 1,259 clock buffers raise the cell density
-  of the east leg from the placer's 58% to 85 to 96% in 10 um bins. A trial
-  placement at a density of 0.40 kept those bins under 80% after the tree
-  and left 18% fewer violations after the router's first pass, at the
-  same CPU time, but lost setup on global-route parasitics (-81.0 ps
-  against -61.6 ps), and its first repair round stopped on a global-route
-  fault (GRT-0228); it was not adopted (runs/newmarket_agg_signoff_3.rst).
+- Setup -15.6 ps at SS in HS, 12 endpoints (-89.2 ps in all), worst
+  `u_mux.channel_valid[0]` to the bypass port's `u_bypass.safety_data[30]`.
+  The repair rounds ended at +2.2 ps on global-route parasitics.
+- Hold -5.2 ps at FF in shift, 8 endpoints, from the lane scan inputs
+  (`scan_in[15]` into `u_lane3/scan_in[3]`). Hold behind `isp_ready` in HS
+  and LS now passes at every corner.
+- Clock-pin slew at typical: 71.1 ps at 10 of 8,563 pins, all on the row
+  counters' gated leaves (limit 60).
+- 4 DRC markers of M5.AUX.3 (an M5 wire that bends), in the east leg.
+- The 8 lane-tree scan outputs are unconstrained (partition views).
+- LVS wells (a `tool:` row; `make check-wells` stands in and passes) and
+  the record row.
+
+Own checks: 9 of 11 pass. Flat timing fails in HS setup (-15.6 ps) and in
+shift hold (-38.5 ps at SS, -50.9 ps at TT, -59.7 ps at FF, from the scan
+inputs and `isp_ready`), and the flat core skew is 110.1 ps at SS (100 at
+most; FF passes). The top's floorplan check passes.
+
+- The fourth pass's router violations came from the clock-tree stage's
+  6,730 hold cells, nearly all on scan inputs between clock groups, which
+  packed the east leg to 95% in 10 um bins. The chains are now stitched by
+  clock group with 111 lockup latches, the tree is sized for its load, and
+  after the tree no 10 um bin is above 70% (fullest 68.5%).
+- The port registers of the ISP and bypass ports hang on branches of their
+  own, built like the gated branches, so that they track the budgets'
+  reference register at both corners.
 - The repair rounds run between global and detailed routing, on
   global-route parasitics and with margins
   (`flow/newmarket_agg/repair_rounds.tcl`), since a post-route ECO on the
@@ -49,8 +62,8 @@ routed to the router's own end, passed routing, drc and LVS shorts.
 - Sign-off's LVS wells item counts only the tap cells that the top's
   database instantiates, so the partitions' own taps count as none; it is a
   `tool:` row, and the own check `make check-wells` stands in (pass on the
-  first and fourth passes' GDS; the item reads 1,196 untied n-wells, all
-  inside the partitions, with signoff 1.6d).
+  first, fourth and fifth passes' GDS; the item reads 1,196 untied n-wells,
+  all inside the partitions, with signoff 1.6d).
 - The 8 unconstrained scan outputs come from the partition's HS view, which
   has no arc for the lane tree's pins (runs/newmarket_agg_views_1.rst).
 - In shift mode, hold from registers into the data inputs of scan flops and
@@ -75,18 +88,18 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
 | Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -21.4 ps setup (SS, HS), hold -13.3 ps (FF, HS), -13.9 ps (FF, LS), -19.8 ps (FF, shift), worst paths from `isp_ready` (detailed routing stopped after three passes) | lane sign-off, 929bb6b, and the fourth pass; top sign-off, fourth pass, 4498455 |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -15.6 ps setup (SS, HS, 12 endpoints), hold -5.2 ps (FF, shift, 8 endpoints from the lane scan inputs), HS and LS hold met | lane sign-off, 929bb6b, and the fifth pass; top sign-off, fifth pass, c918143 |
 | Lane clock insertion, skew | 350 ps, 80 ps | 256 ps, 16.7 ps | lane sign-off |
-| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 551.7 ps, 115.0 ps flat on sign-off's extraction (SS; 104.5 ps at FF); lane trees 297.5 to 299.6 ps, skew 25.8 ps; the first full pass read 574.8 ps and 95.0 ps | check-clocks on the fourth pass, 4498455 (first full pass, e79ecce) |
-| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top 85.0 ps at `u_bypass.safety_valid` (one pin; 90.6 ps at the slow corner, 82.8 ps at the fast corner); the first full pass read 48.1 ps | lane sign-off; top sign-off and check-clocks on the fourth pass, 4498455 |
+| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | skew 110.1 ps flat on sign-off's extraction at SS (met at FF); the fourth pass read 115.0 ps | check-clocks on the fifth pass, c918143 |
+| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top 71.1 ps at 10 of 8,563 pins on the row counters' gated leaves (the fourth pass read 85.0 ps at one pin) | lane sign-off; top sign-off, fifth pass, c918143 |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | check-vt on the fourth pass, 4498455 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% with the 10.8 um mesh (2.29% with the 21.6 um mesh of the first full pass) | lane sign-off; top sign-off, fourth pass, 4498455 (first full pass, e79ecce) |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top, with detailed routing stopped after three passes: 2,033 router violations and 286 shorts, 341 DRC markers in 13 rules that stock blocks do not break, 129 LVS shorts, all in the east leg; routed to the router's own end (first full pass) the top had none and passed DRC on the deck's 189 windows; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane sign-off; top sign-off, fourth pass, 4498455; first full pass, e79ecce; check-wells on both GDS |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% (VDD) and 1.15% (VSS) with the 10.8 um mesh | lane sign-off; top sign-off, fifth pass, c918143 |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top, routed to the router's own end (nine passes, 2 h 21 min on 14 threads): routing and LVS shorts pass, 4 DRC markers of M5.AUX.3 (an M5 wire that bends) on the deck's 189 windows; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane sign-off; top sign-off and check-wells, fifth pass, c918143 |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane sign-off (bench) |
 | Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125) | check-switch, 412c7f4 |
 | Rate switch: streams flow again | within two superframes | met in ten switches | bench rate_switch |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | lane sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20 (with the extra bench of directed cases; 27 and 17 by the bench's twelve runs alone); 8 survivors at both levels are listed, with their reasons, in runs/newmarket_agg_signoff_4.rst | lane sign-off, fifth pass, c918143 |
 | Coverage | 90% lines and branches | 100% and 100% | lane sign-off |
 | Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state, 412c7f4 |
 
@@ -101,38 +114,25 @@ floorplan on the partitions' and SRAMs' track grids, and its global route
 without overflow.
 
 What is open: the top's closure to SIGNOFF PASS, and with it passing
-runs of the own checks on its final layout.
+runs of the own checks on its final layout (fifth pass,
+runs/newmarket_agg_signoff_4.rst).
 
-- Detailed routing to a clean layout in a session. Run to the router's own
-  end, the top's detailed routing took 3 h 22 min (first full pass) and
-  more than 4.5 h without an end (third pass), so `make signoff` stops it
-  after three passes (1 h 54 min on 14 threads, 2,800 violations). The
-  violations and the long passes sit in the east leg, where the clock-tree
-  stage packs its hold cells and clock buffers to 85 to 96% cell density
-  (runs/newmarket_agg_signoff_3.rst).
-- The registers behind `isp_ready` miss hold at the fast corner (-13.3 ps
-  in HS, -19.8 ps in shift, sign-off of the fourth pass), with 15 to 58 ps
-  of slow-corner setup slack, where a delay cell costs about 50 ps at the
-  slow corner for 12 ps at the fast one. The port budget counts from a
-  reference register on a gated branch (`u_bypass.g_entry[3]`) whose clock
-  path gets no reconvergence credit; on the global route these registers
-  clock about 40 ps after it at the fast corner and level with it at the
-  slow one, since more of their branch's delay is wire and more of the
-  reference's is cells. Moving their clock pins to earlier leaves made both
-  corners worse (runs/newmarket_agg_signoff_2.rst).
-- Setup -21.4 ps at SS (5 endpoints in the row counters), 5 pins over the
-  transition limit, and the clock pin of `u_bypass.safety_valid` at 85.0 ps
-  at typical.
+- Setup -15.6 ps at SS in HS into the bypass port's registers, which now
+  clock on their own branch; the global-route estimate read +2.2 ps.
+- Shift hold: -5.2 ps at FF into the partitions' scan inputs at sign-off,
+  and flat shift hold down to -59.7 ps (scan inputs and `isp_ready`).
+- Clock-pin slew at typical, 71.1 ps at 10 gated-leaf pins: the leaves
+  need less load or more drive than extraction showed.
+- Flat core skew 110.1 ps at SS; one late free leaf
+  (`clkbuf_leaf_51_core_clk_regs`, 66 um from its parent) sets the late
+  side.
+- 4 DRC markers of one M5 rule.
 - The partition's views need arcs for the lane-tree pins (written with the
   master clocks), and the top's PHY budget must then count from the
   partition's lane registers: with such views the first pass's top misses
-  PHY-input hold by up to 139.8 ps (runs/newmarket_agg_views_1.rst).
-- Flat timing over both levels (own check) fails in HS setup (-21.4 ps) and
-  in shift hold (-81.9 ps at typical, 91 to 103 endpoints, from
-  `isp_ready`), and the flat core skew is 115.0 ps at SS (fourth pass).
-- The top's floorplan check fails on its global placement, where one
-  placement-repair buffer lies in the notch; the detailed placement and
-  the final layout have none (fourth pass).
+  PHY-input hold by up to 139.8 ps (runs/newmarket_agg_views_1.rst). `make
+  handoff` writes such views (runs/newmarket_agg_handoff_1.rst), and the
+  top does not yet use them.
 - The top has no recorded sign-off figures (`record` row).
 
 ## Using the repository
@@ -165,7 +165,7 @@ Other targets:
 | `make signoff-agg_lane` | full sign-off run of the lane |
 | `make synth-newmarket_agg`, `make place-newmarket_agg` | top synthesis and placement |
 | `make cts-newmarket_agg` ... `make final-newmarket_agg`, `make signoff-newmarket_agg` | top clock tree, global routing, repair rounds, detailed routing, GDS and sign-off |
-| `make signoff` | both levels from RTL to GDS, the sign-off of each (the lane's alongside the top's flow) and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss; the top's detailed routing stops after its third pass (`SIGNOFF_ROUTE_LAST_PASS = 2`), so that the whole run fits in a working session, and `make signoff SIGNOFF_ROUTE_LAST_PASS=` routes to the router's own end |
+| `make signoff` | both levels from RTL to GDS, the sign-off of each (the lane's alongside the top's flow) and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss; the top's detailed routing runs to the router's own end (`make signoff SIGNOFF_ROUTE_LAST_PASS=N` stops it after pass N, numbered from 0, for a shorter trial) |
 | `make check-own`, `make selftest-own` | own checks of the final layouts, and each check on a broken input |
 | `make handoff`, `make check-handoff`, `make selftest-handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels from the last sign-off in `build/handoff` (`HANDOFF_BUILD=` reads another build folder); the views read back against the netlists, and the check on a broken copy |
 | `make check-wells`, `make check-shift-cuts` | n-well taps of the top's GDS at every level (stands in for sign-off's wells item); proof that the shift-mode hold exceptions (top and flat) change no chain |
