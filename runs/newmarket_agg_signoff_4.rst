@@ -217,3 +217,9 @@ With the pending rows rewritten, ``signoff run --only
 routing,lvs,electrical,slack,clocks,constrained,record`` on this pass's
 layout read routing and electrical as passed and the other five as open;
 drc was not run again.
+
+The pin-order tables of the integration guide, written from the fourth
+pass's layout, match this pass's final layout:
+``make check-pin-order-newmarket_agg`` passed on its ``6_final.odb`` (390
+pins). This pass's own floorplan check ran without the pin comparison,
+which landed after its commit.
