@@ -45,8 +45,14 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid lanes -layers {M7 M8}
 
 # M5 straps cross the SRAMs' M4 pins and stack up to the mesh
+#
+# The SRAM row's bottom edge at 129.6 um lies on the M8 VDD strap at 128.48
+# to 130.08 um. With a 1.0 um halo the core M5 straps ended 48 nm into it, and
+# each grid put its own stack there, 1 nm apart (M5.AUX.3 in sign-off). At
+# 1.2 um they end below the strap; keep the halo edges clear of the M8 straps
+# if the SRAMs move.
 define_pdn_grid -name srams -macro -cells {fakeram7_256x32 fakeregfile_128x64} -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {1.0 1.2 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.5 -pitch 2.16 -offset 0.8
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8
