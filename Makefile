@@ -25,7 +25,7 @@ help:
 	@echo "  make cts-agg_lane        clock tree, timing repair, clock and timing reports"
 	@echo "  make route-agg_lane      global route, then detailed route once it is clean and nearly met"
 	@echo "  make final-agg_lane      fill, final report, GDS and extracted timing"
-	@echo "  make views-agg_lane      LEF and Liberty views of the final layout for the top"
+	@echo "  make views-agg_lane      LEF and Liberty views of the final layout for the top, and the lane clock insertion"
 	@echo "  make image-agg_lane      picture of the final layout in runs/agg_lane.png"
 	@echo "  make signoff-agg_lane    full sign-off run of the final layout"
 	@echo "  make clean-agg_lane      remove the lane's build folder"
@@ -82,7 +82,8 @@ LANE_ROUTE_INPUTS = $(LANE_STAMPS)/cts $(LANE_FLOW)/backend.mk $(LANE_FLOW)/post
                     $(PROJECT_ROOT)/flow/common/gate.py $(PROJECT_ROOT)/flow/common/route_count.py
 LANE_FINAL_INPUTS = $(LANE_STAMPS)/route $(LANE_FLOW)/backend.mk $(LANE_TIMING_INPUTS) \
                     $(PROJECT_ROOT)/flow/common/final_count.py
-LANE_VIEWS_INPUTS = $(LANE_STAMPS)/final $(PROJECT_ROOT)/flow/common/abstract.tcl $(LANE_CONSTRAINTS)
+LANE_VIEWS_INPUTS = $(LANE_STAMPS)/final $(PROJECT_ROOT)/flow/common/abstract.tcl \
+                    $(PROJECT_ROOT)/flow/common/lane_insertion.tcl $(LANE_CONSTRAINTS)
 LANE_SIGNOFF_INPUTS = $(LANE_STAMPS)/final $(wildcard $(PROJECT_ROOT)/signoff/agg_lane*.toml) $(PROJECT_ROOT)/signoff/pending
 
 # Time a database in one mode at one corner: $(call lane_timing,STAGE,ODB,MODE,CORNER,SPEF)
@@ -231,8 +232,16 @@ views-agg_lane: final-agg_lane
 	        ABSTRACT_SDC=$(PROJECT_ROOT)/constraints/agg_lane_$(mode).sdc \
 	        ABSTRACT_LIB=$(LANE_VIEWS)/agg_lane_$(mode)_$(corner).lib \
 	        ABSTRACT_LEF=$(if $(filter hs-slow,$(mode)-$(corner)),$(LANE_VIEWS)/agg_lane.lef)) &&)) \
+	    $(foreach corner,slow typical fast, \
+	      echo "views-agg_lane: lane clock insertion at $(corner)" && \
+	      $(call lane_run,lane_insertion.tcl,views_insertion_$(corner), \
+	        INSERTION_ODB=$(LANE_RESULTS)/6_final.odb INSERTION_SPEF=$(LANE_RESULTS)/6_final.spef \
+	        INSERTION_CORNER=$(corner) INSERTION_SDC=$(PROJECT_ROOT)/constraints/agg_lane_hs.sdc \
+	        INSERTION_FILE=$(LANE_VIEWS)/agg_lane_insertion_$(corner).tcl) && \
+	      tail -1 $(LANE_VIEWS)/agg_lane_insertion_$(corner).tcl &&) \
 	    ls -l $(LANE_VIEWS) && \
-	    test $$(ls $(LANE_VIEWS)/*.lib | wc -l) -eq 9 -a -s $(LANE_VIEWS)/agg_lane.lef'
+	    test $$(ls $(LANE_VIEWS)/*.lib | wc -l) -eq 9 -a -s $(LANE_VIEWS)/agg_lane.lef && \
+	    test $$(ls $(LANE_VIEWS)/agg_lane_insertion_*.tcl | wc -l) -eq 3'
 
 .PHONY: image-agg_lane
 image-agg_lane: final-agg_lane

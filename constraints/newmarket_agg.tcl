@@ -82,11 +82,64 @@ switch $mode {
 set core_period [get_property [get_clocks $core_clock] period]
 
 # PHY data and lock
+#
+# The budget counts from the lane registers that capture the PHY data, as the
+# partition's own budget does. Here the partitions are macros, which
+# at_mean_arrival leaves out, so the delay takes the partition's rx_clk pin
+# for its reference and adds the lane tree's insertion from that pin, which
+# make views-agg_lane measures beside the views. Sign-off and the hand-off
+# read the SDC in one session a corner and take that corner's figure; a
+# session with several corners takes the earliest corner's for -min and the
+# latest's for -max, which is pessimistic on both sides. Linked flat,
+# at_mean_arrival finds the lane registers themselves.
+set phy_budget [expr {0.40 * $lane_period}]
+set lane_views [file join [file dirname [info script]] .. build flow agg_lane views]
+if {[info exists ::env(AGG_LANE_VIEWS)]} {
+  set lane_views $::env(AGG_LANE_VIEWS)
+}
+set lane_insertion {}
+foreach file [lsort [glob -nocomplain -directory $lane_views agg_lane_insertion_*.tcl]] {
+  source $file
+}
+set flat [expr {[info exists ::flat_hierarchy] && $::flat_hierarchy}]
+
+# Count from the PHY pins without the partition's views
+#
+# The stand-in views and the early views have no lane tree, and so no
+# insertion file. The budget then counts from the port's edge, as before
+# the partition is routed.
+if {!$flat && ![dict size $lane_insertion]} {
+  puts "newmarket_agg constraints: no lane clock insertion in $lane_views, so the PHY budget counts from the ports"
+}
+
+# Take the session's corner, or bound over all corners
+set insertion_min 0.0
+set insertion_max 0.0
+if {!$flat && [dict size $lane_insertion]} {
+  if {[info exists ::SIGNOFF_ROLE] && [dict exists $lane_insertion $::SIGNOFF_ROLE]} {
+    set corners [list $::SIGNOFF_ROLE]
+  } elseif {[info exists ::timing_corner] && [dict exists $lane_insertion $::timing_corner]} {
+    set corners [list $::timing_corner]
+  } else {
+    set corners [dict keys $lane_insertion]
+  }
+  set figures [lmap corner $corners { dict get $lane_insertion $corner rx_clk }]
+  set insertion_min [tcl::mathfunc::min {*}$figures]
+  set insertion_max [tcl::mathfunc::max {*}$figures]
+  puts "newmarket_agg constraints: PHY budget from the lane registers, rx_clk insertion $insertion_min to $insertion_max ps ($corners)"
+}
+
 foreach lane $lanes {
-  set outside [at_mean_arrival rx_clk$lane]
+  if {$flat || ![dict size $lane_insertion]} {
+    set outside [at_mean_arrival rx_clk$lane]
+  } elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set outside [list -clock rx_clk$lane -reference_pin [get_pins u_lane$lane/rx_clk]]
+  } else {
+    set outside [list -clock rx_clk$lane]
+  }
   set ports [get_ports [list phy${lane}_data* phy${lane}_lock]]
-  set_input_delay {*}$outside -max [expr {0.40 * $lane_period}] $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -max [expr {$phy_budget + $insertion_max}] $ports
+  set_input_delay {*}$outside -min $insertion_min $ports
 }
 
 # ISP stream
@@ -204,11 +257,12 @@ if {$mode ne "shift"} {
 
 # PHY lock also enters each partition's core side through a two-flop
 # synchronizer. A bound from a port counts its input delay, so it gets the
-# PHY's budget plus one core period, as in the partition.
+# PHY's budget plus one core period, as in the partition. The delay holds the
+# lane tree's insertion too, so the bound takes it as well.
 if {$mode ne "shift"} {
   foreach lane $lanes {
     set_max_delay -ignore_clock_latency -from [get_ports phy${lane}_lock] -to [get_clocks $core_clock] \
-      [expr {0.40 * $lane_period + $core_period}]
+      [expr {$phy_budget + $insertion_max + $core_period}]
     set_false_path -hold -from [get_ports phy${lane}_lock] -to [get_clocks $core_clock]
   }
 }

@@ -25,6 +25,7 @@ def main():
     rows = []
     crossings = []
     worst_paths = []
+    phy_paths = []
     pairs = []
     for run in runs:
         failures += run["problems"]
@@ -37,6 +38,10 @@ def main():
                 crossings.append([where] + result[1:])
             elif result[0] == "worst" and len(result) == 7:
                 worst_paths.append([where] + result[1:])
+            elif result[0] == "phy" and len(result) == 8:
+                phy_paths.append([where] + result[1:])
+            elif result[0] == "phy" and result[3:] == ["none"]:
+                phy_paths.append([where] + result[1:3] + ["none", "-", "-", "-", "-"])
             elif result[0] == "pair" and len(result) == 6:
                 pairs.append([where] + result[1:])
             elif result[0] == "annotation" and len(result) >= 3:
@@ -48,6 +53,12 @@ def main():
         if set(summary) != {"setup", "hold"}:
             failures.append(f"{where}: no setup and hold summary (see {run['log']})")
             continue
+        found = {(path[1], path[2]) for path in phy_paths if path[0] == where}
+        if found != {(kind, check) for kind in ("data", "lock") for check in ("setup", "hold")}:
+            failures.append(f"{where}: no setup and hold result from the PHY inputs (see {run['log']})")
+        for path in phy_paths:
+            if path[0] == where and path[2] == "setup" and path[3] == "none":
+                failures.append(f"{where}: no setup path from the PHY {path[1]} ports")
         rows.append((where, summary["setup"], summary["hold"]))
         for check in ("setup", "hold"):
             if summary[check][0] < 0:
@@ -70,6 +81,14 @@ def main():
     print("Worst paths (ps):")
     for where, check, slack, start_clock, end_clock, start, end in worst_paths:
         print(f"  {where:<12} {check:<5} {float(slack):>9.1f}  {start} ({start_clock}) -> {end} ({end_clock})")
+
+    # Worst path from the PHY inputs of each check and run
+    print("Worst paths from the PHY inputs (ps):")
+    for where, kind, check, slack, start_clock, end_clock, start, end in phy_paths:
+        if slack == "none":
+            print(f"  {where:<12} {kind:<4} {check:<5}      none  untimed")
+        else:
+            print(f"  {where:<12} {kind:<4} {check:<5} {float(slack):>9.1f}  {start} ({start_clock}) -> {end} ({end_clock})")
 
     # Worst crossing of each partition, check and run
     print("Worst paths across a partition boundary (ps):")

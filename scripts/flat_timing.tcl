@@ -58,6 +58,26 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# Worst paths from the PHY data and lock, whose budget counts from the lane registers
+#
+# In shift the lane registers run on scan_clk, and hold from the PHY pins is
+# dropped there, so a missing hold path is listed, not failed.
+foreach {kind pattern} {data phy*_data* lock phy*_lock} {
+  set phy_inputs [get_ports -quiet $pattern]
+  if {[llength $phy_inputs] == 0} {
+    error "no PHY $kind port found"
+  }
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -from $phy_inputs -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+      -sort_by_slack]
+    if {[llength $ends] == 0} {
+      flat::result phy $kind $check none
+    } else {
+      flat::result phy $kind {*}[describe $check [lindex $ends 0]]
+    }
+  }
+}
+
 # Worst paths through the pins of each partition. Path ends live only until
 # the next search, so only their figures are kept.
 set start [clock milliseconds]

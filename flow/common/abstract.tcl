@@ -26,7 +26,16 @@ read_db [setting ABSTRACT_ODB]
 # clocks.
 set ::timing_view 1
 set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
-set ::clock_tree_built $routed
+
+# Read the constraints as before the tree
+#
+# Once the tree is built, the constraints put the lane tree on clocks
+# generated at the lane mux output, inside the block, and write_timing_model
+# puts an arc only on a clock's own source pins: phy_data, scan_in[1:0] and
+# scan_out[1:0] would get none. Before the tree the lane tree carries rx_clk
+# and ref_clk themselves, and the routed parasitics still give the view the
+# lane tree's insertion.
+set ::clock_tree_built 0
 read_sdc [setting ABSTRACT_SDC]
 if {$routed} {
   read_spef $::env(ABSTRACT_SPEF)

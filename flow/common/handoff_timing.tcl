@@ -47,6 +47,9 @@ proc set_driving_cell {args} {
 # built tree's lane clocks are generated on the lane mux output inside the
 # block, so their arcs would be left out.
 set ::clock_tree_built [setting HANDOFF_TREE_BUILT]
+
+# Name the corner, whose lane clock insertion the top's PHY budget takes
+set ::timing_corner $corner
 set start [clock milliseconds]
 cd [setting HANDOFF_ROOT]
 foreach sdc [setting HANDOFF_SDC] {

@@ -29,7 +29,7 @@ for file in "${files[@]}"; do
   fi
 done
 if [[ $complete == 1 ]]; then
-  for file in "${files[@]}" agg_lane_hs_typical.lib; do
+  for file in "${files[@]}" agg_lane_hs_typical.lib agg_lane_insertion_{slow,typical,fast}.tcl; do
     if [[ -s $official/$file ]] && ! cmp -s "$official/$file" "$out/$file"; then
       cp "$official/$file" "$out/$file"
       echo "lane views: $file from the partition flow"

@@ -127,12 +127,13 @@ runs/newmarket_agg_signoff_4.rst).
   (`clkbuf_leaf_51_core_clk_regs`, 66 um from its parent) sets the late
   side.
 - 4 DRC markers of one M5 rule.
-- The partition's views need arcs for the lane-tree pins (written with the
-  master clocks), and the top's PHY budget must then count from the
-  partition's lane registers: with such views the first pass's top misses
-  PHY-input hold by up to 139.8 ps (runs/newmarket_agg_views_1.rst). `make
-  handoff` writes such views (runs/newmarket_agg_handoff_1.rst), and the
-  top does not yet use them.
+- The partition's views have arcs for the lane-tree pins (written with the
+  master clocks), and the top's PHY budget counts from the partition's lane
+  registers (run record Partition views on the master clocks). Timed on the
+  fifth pass's layouts, the PHY inputs meet at both levels and flat; the
+  top's layout has not been rebuilt with them. Sign-off reads the HS view in
+  shift too, where it times the lane chain ends on `rx_clk` (`tool:` rows),
+  and its port budget check cannot see the lane registers (`tool:` row).
 - The top has no recorded sign-off figures (`record` row).
 
 ## Using the repository
