@@ -98,8 +98,8 @@ if {[info exists ::env(AGG_LANE_VIEWS)]} {
   set lane_views $::env(AGG_LANE_VIEWS)
 }
 set lane_insertion {}
-foreach file [lsort [glob -nocomplain -directory $lane_views agg_lane_insertion_*.tcl]] {
-  source $file
+foreach insertion_file [lsort [glob -nocomplain -directory $lane_views agg_lane_insertion_*.tcl]] {
+  source $insertion_file
 }
 set flat [expr {[info exists ::flat_hierarchy] && $::flat_hierarchy}]
 
@@ -113,20 +113,23 @@ if {!$flat && ![dict size $lane_insertion]} {
 }
 
 # Take the session's corner, or bound over all corners
+#
+# The flow's scripts source this file at their global level and keep the
+# corner they load in a variable of their own, so the names here differ.
 set insertion_min 0.0
 set insertion_max 0.0
 if {!$flat && [dict size $lane_insertion]} {
   if {[info exists ::SIGNOFF_ROLE] && [dict exists $lane_insertion $::SIGNOFF_ROLE]} {
-    set corners [list $::SIGNOFF_ROLE]
+    set insertion_corners [list $::SIGNOFF_ROLE]
   } elseif {[info exists ::timing_corner] && [dict exists $lane_insertion $::timing_corner]} {
-    set corners [list $::timing_corner]
+    set insertion_corners [list $::timing_corner]
   } else {
-    set corners [dict keys $lane_insertion]
+    set insertion_corners [dict keys $lane_insertion]
   }
-  set figures [lmap corner $corners { dict get $lane_insertion $corner rx_clk }]
-  set insertion_min [tcl::mathfunc::min {*}$figures]
-  set insertion_max [tcl::mathfunc::max {*}$figures]
-  puts "newmarket_agg constraints: PHY budget from the lane registers, rx_clk insertion $insertion_min to $insertion_max ps ($corners)"
+  set insertion_figures [lmap insertion_corner $insertion_corners { dict get $lane_insertion $insertion_corner rx_clk }]
+  set insertion_min [tcl::mathfunc::min {*}$insertion_figures]
+  set insertion_max [tcl::mathfunc::max {*}$insertion_figures]
+  puts "newmarket_agg constraints: PHY budget from the lane registers, rx_clk insertion $insertion_min to $insertion_max ps ($insertion_corners)"
 }
 
 foreach lane $lanes {
