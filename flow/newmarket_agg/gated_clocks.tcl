@@ -122,10 +122,13 @@ proc gated_clocks::flatten {} {
 # k-means on their positions, and drive each leaf with one buffer at its
 # centroid. The tree builder gives a gate of 64 registers an H-tree of three
 # levels, whose eight leaves of eight registers each are kept by flatten.
-# Five leaves of up to 14 on BUFx12 serve the same load with fewer buffers;
-# with leaves of 20 on BUFx8 the edge at the far pins reached 64 ps at
-# typical, against a limit of 60.
-proc gated_clocks::recluster {max_sinks} {
+# Leaves of about target_sinks, and never more than max_sinks, on BUFx12
+# serve the same load with fewer buffers. With leaves of 20 on BUFx8 the
+# edge at the far pins reached 64 ps at typical, against a limit of 60. With
+# five leaves of up to 14 for 64 registers, the clusters had six spare
+# places between them, so registers that met a full cluster went to a far
+# one, and leaves up to 45 um across read 71 ps at typical after extraction.
+proc gated_clocks::recluster {max_sinks target_sinks} {
   variable leaf_master
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $leaf_master]
@@ -152,7 +155,7 @@ proc gated_clocks::recluster {max_sinks} {
     if {$count == 0} {
       continue
     }
-    set k [expr {($count + $max_sinks - 1) / $max_sinks}]
+    set k [expr {($count + $target_sinks - 1) / $target_sinks}]
 
     # Positions, and seeds spread along the longer side of the bounding box
     set points {}
@@ -618,6 +621,60 @@ proc gated_clocks::balance_shift {tolerance rounds} {
           [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
         }
       }
+    }
+  }
+}
+
+# Delay each partition's scan_clk pin until its lane trees, at the pin's
+# arrival plus the partition's own scan_clk insertion from its shift view,
+# line up with the core tree in shift. The lane-tree chains otherwise shift
+# 250 to 310 ps before the core registers at the slow corner, and the mean
+# arrival that the scan ports' budgets count from falls between the two.
+proc gated_clocks::balance_lane_scan {tolerance rounds} {
+  variable delay_master
+  set view [file join [file dirname $::env(AGG_LANE_SLOW_LIB)] agg_lane_shift_slow.lib]
+  set text [read [open $view]]
+  set start [string first {pin("scan_clk")} $text]
+  set pin_text [string range $text $start [expr {$start + 2000}]]
+  if {$start < 0 ||
+      ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"} $pin_text -> early] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"} $pin_text -> late]} {
+    error "gated_clocks: no clock tree paths on scan_clk in $view"
+  }
+  set inside [expr {($early + $late) / 2.0}]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [gated_clocks::shift_arrival u_clocking.u_core_test_mux.u_mux]
+    set added 0
+    set report {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "agg_lane"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/scan_clk]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || abs($arrival) > 1e6} {
+        error "gated_clocks: scan_clk does not reach [$inst getName]/scan_clk"
+      }
+      set gap [expr {$target - $arrival - $inside}]
+      lappend report [format "%s %.1f" [$inst getName] $gap]
+      if {$gap <= $tolerance} {
+        continue
+      }
+      set count [expr {max(1, int($gap / 40))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set name "clkscan_delay_${round}_${index}_[$inst getName]"
+        set driver [[[[$inst findITerm scan_clk] getNet] getFirstOutput] getInst]
+        insert_buffer -buffer_cell $delay_master -net [get_nets -of_objects $pin] -load_pins $pin \
+          {*}[gated_clocks::beside $driver] -buffer_name $name -net_name ${name}_net
+        [$block findNet [get_full_name [get_nets -of_objects $pin]]] setSigType CLOCK
+      }
+      incr added
+    }
+    puts "gated_clocks: lane scan round $round, lane trees early by (ps) [join $report {, }], $added delayed"
+    if {$added == 0} {
+      return
     }
   }
 }

@@ -44,13 +44,17 @@ proc port_clocks::register_pins {} {
 # ps at FF. Here each group of port registers takes its clock from the
 # input of the clock gate nearest to it, through a buffer in the gate's
 # place and leaf buffers as the gated branches have, and delay buffers
-# ahead of that buffer bring the group to the mean at the slow corner.
+# ahead of that buffer bring the group to the mean at the slow corner. The
+# leaves take the gated leaves' buffer and about their number of registers,
+# since with BUFx8 leaves of 16 against gated BUFx12 leaves of 10 the hold
+# behind isp_ready fell to -12 ps at the fast corner on a trial's global
+# route.
 proc port_clocks::branch {clock corner max_sinks tolerance rounds} {
   variable delay_master
   set block [ord::get_db_block]
   set db [ord::get_db]
   set root_master [$db findMaster BUFx8_ASAP7_75t_R]
-  set leaf_master [$db findMaster BUFx8_ASAP7_75t_R]
+  set leaf_master [$db findMaster $gated_clocks::leaf_master]
   # Registers on the free tree only: a gated register keeps its gate
   set sinks {}
   foreach name [port_clocks::register_pins] {

@@ -49,7 +49,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set free_arrival [gated_clocks::free_arrival]
 gated_clocks::flatten
-gated_clocks::recluster 14
+gated_clocks::recluster 13 10
 gated_clocks::spread 4.0
 detailed_placement
 estimate_parasitics -placement
@@ -60,13 +60,15 @@ gated_clocks::balance $free_arrival 12 6
 set target [gated_clocks::balance_leaves core_a 15 4]
 gated_clocks::balance_partitions $target 15 4
 
-# Delay the register port's tree to the core tree's latency in shift
+# Delay the register port's tree and the partitions' lane trees to the
+# core tree's latency in shift
 gated_clocks::balance_shift 15 12
+gated_clocks::balance_lane_scan 15 12
 
 # Give the port registers a branch of their own that tracks the gated
 # registers at both corners, at the mean arrival that the budgets count from
 source [file join [file dirname [file normalize [info script]]] port_clocks.tcl]
-port_clocks::branch core_a slow 16 8 6
+port_clocks::branch core_a slow 10 8 6
 
 # Read the constraints again, since port budgets follow the built tree
 set ::clock_tree_built 1
