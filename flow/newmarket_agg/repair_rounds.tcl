@@ -37,8 +37,10 @@ foreach step $steps {
   }
 }
 
-# Load the corner with the partition's view of this mode
-set lane_lib $::env(AGG_LANE_VIEWS)/agg_lane_${mode}_$corner.lib
+# Load the corner with the partition's view of this mode, or of the mode
+# that the round names
+set view_mode [setting REPAIR_VIEW_MODE]
+set lane_lib $::env(AGG_LANE_VIEWS)/agg_lane_${view_mode}_$corner.lib
 foreach lib [setting [string toupper $corner]_LIB_FILES] {
   if {[string match */agg_lane_*.lib $lib]} {
     set lib $lane_lib
@@ -74,7 +76,7 @@ proc figures {} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-set round "$mode $corner ($steps)"
+set round "$mode $corner ($steps, $view_mode view)"
 set before [figures]
 puts "repair: $round before: $before"
 
@@ -179,6 +181,13 @@ proc hold_cells {margin_ps guard_ps cost_ps} {
     set found 0
     foreach entry [report_endpoints min $margin_ps] {
       lassign $entry pin name hold
+
+      # Leave the lane-tree chain ends to the mode's own view. A view of
+      # another mode relates them to the lane clocks, which in shift run on
+      # scan_clk, so its hold there belongs to no path of the mode.
+      if {$::view_mode ne $::mode && [regexp {^(scan_out\[(0|1|4|5|8|9|12|13)\]|u_lane[0-3]/scan_in\[[01]\])$} $name]} {
+        continue
+      }
       if {$pin eq ""} {
         set port [get_ports $name]
         if {[get_property $port direction] ne "output"} {

@@ -186,8 +186,14 @@ AGG_TOP_ROUTE_LAST_PASS ?=
 # slow round mends with delay cells on the branch of the shortest path that
 # has the setup slack, about 12 ps each at the fast corner. The rounds write
 # 5_1_grt.odb anew, which detailed routing reads, and keep the global route
-# as it was in 5_1_grt_unrepaired.odb.
-AGG_TOP_REPAIR_ROUNDS = slow:hs:design+setup+hold fast:hs:hold fast:shift:hold slow:hs:design+setup+hold
+# as it was in 5_1_grt_unrepaired.odb. A round may name the mode of the
+# partition's view as a fourth field. Sign-off times the partitions with
+# their HS views in every mode, and on the fifth pass it read -5.2 ps of
+# hold at the fast corner in shift at lane scan inputs that the shift round,
+# with the shift view, had left met; a second shift round repairs against
+# the HS view.
+AGG_TOP_REPAIR_ROUNDS = slow:hs:design+setup+hold fast:hs:hold fast:shift:hold fast:shift:hold:hs \
+  slow:hs:design+setup+hold
 AGG_TOP_REPAIR_SETUP_MARGIN_PS = 25
 # Slew is repaired to 40% under the limit. Global-route parasitics read
 # 285 to 366 ps on the register port's write-data nets to the four
@@ -200,12 +206,12 @@ agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1
   rm -f $(AGG_TOP_REPORTS)/repair_*.rpt $(AGG_TOP_REPORTS)/repair_slow_slack.txt $(AGG_TOP_REPORTS)/repair_fast_left.txt && \
   input=$(AGG_TOP_RESULTS)/5_1_grt_unrepaired.odb && round=0 && \
   for spec in $(AGG_TOP_REPAIR_ROUNDS); do \
-    round=$$((round + 1)) && IFS=: read corner mode steps <<< "$$spec" && \
+    round=$$((round + 1)) && IFS=: read corner mode steps view <<< "$$spec" && \
     output=$(AGG_TOP_RESULTS)/5_1_grt_repair_$$round.odb && \
     echo "route-newmarket_agg: repair round $$round, $$mode at the $$corner corner: $${steps//+/ }" && \
     $(AGG_TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/repair_rounds.tcl \
       RUN_LOG_NAME_STEM=5_1_grt_repair_$$round REPAIR_IN=$$input REPAIR_OUT=$$output \
-      REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_STEPS="$${steps//+/ }" \
+      REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_STEPS="$${steps//+/ }" REPAIR_VIEW_MODE=$${view:-$$mode} \
       REPAIR_SETUP_MARGIN_PS=$(AGG_TOP_REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_MARGIN_PS=$(AGG_TOP_REPAIR_HOLD_MARGIN_PS) \
       REPAIR_SLEW_MARGIN_PCT=$(AGG_TOP_REPAIR_SLEW_MARGIN_PCT) \
       REPAIR_HOLD_GUARD_PS=$$(test $$corner = slow && echo 60 || echo 20) REPAIR_HOLD_COST_PS=50 \
