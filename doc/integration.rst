@@ -108,7 +108,23 @@ Ports                        Clock     Input delay    Output delay
 ``isp_*`` outputs            core                     0 to 50%
 ``safety_*``                 core                     0 to 45%
 ``cfg_*``                    cfg_clk   0 to 4.5 ns    0 to 4.5 ns
+``scan_in``, ``scan_en``     scan_clk  0 to 4.0 ns
+``scan_out``                 scan_clk                 0 to 4.0 ns
 ============================ ========= ============== ===============
+
+The shares apply to the period of each mode, so the core ports of HS take
+their budget from 1.0 ns and those of LS from 2.0 ns. In shift every
+register runs on ``scan_clk``, and the ISP, bypass and register ports take
+their shares from its 10 ns period. ``core_rst_n``, ``cfg_rst_n``,
+``phyN_rst_n`` and ``core_clk_sel`` are asynchronous and take a delay of 0.
+
+The PHY budget counts from the lane registers that capture the data, at
+the end of each partition's lane tree. The partition's own constraints
+and flat timing find those registers themselves. The top's constraints see
+the partitions as macros, so they take each partition's ``rx_clk`` pin for
+the reference and add the lane tree's mean insertion from that pin, which
+``make views-agg_lane`` measures at each corner beside the views (about
+249 ps at SS, 180 ps at TT and 142 ps at FF).
 
 Sign-off drives each input with a BUFx2_ASAP7_75t_R and loads each output
 with 10 fF.
@@ -310,6 +326,38 @@ Read them with these points in mind:
 
 The SRAMs are the ASAP7 kit's fakeram7 and fakeregfile macros. The kit gives
 them LEF and Liberty views but no layout, so the GDS holds no drawn SRAM cells.
+
+Power
+-----
+
+On the sustained HS workload of the testbench (all four lanes at full load,
+51.4 us of activity on the final netlist with extracted parasitics, TT
+corner), sign-off reads 24.0 mW for one partition and 141.3 mW for the
+whole hub, of which the four partitions and the ten SRAMs of the top take
+135.6 mW. These figures are from the fifth full pass of the flow; the README
+gives those of the release run. Each SRAM macro is counted as 2 mW, since
+the kit's SRAM models carry no power.
+
+Known limitations
+-----------------
+
+- Sign-off reads one timing model of the partition at each corner, its HS
+  model, in every mode. In shift the lane-tree chain ends of the
+  partitions (``scan_in`` and ``scan_out`` bits 0 and 1 of each lane) run on
+  ``scan_clk``, which that model does not relate them to, so the top's
+  sign-off cannot time them there. Flat timing over both levels times them.
+  When you time the block in shift, use the partition's shift model.
+- The top's port-budget check measures the PHY delays from the top's own
+  registers, which ``phyN_rx_clk`` does not reach, and so reads the PHY
+  delays as they are written, with the lane insertion included.
+- Sign-off's n-well check counts only the tap cells that the top
+  instantiates, so it counts no tap inside the partitions. The project's
+  own check of every level's taps stands in.
+- The SRAM macros have LEF and Liberty views but no layout, and their
+  timing is the kit's abstract model. Figures that depend on them are
+  estimates.
+- The README states, for the release, which sign-off items of the top are
+  still open and by how much.
 
 Pin order
 ---------
