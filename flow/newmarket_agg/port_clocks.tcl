@@ -94,7 +94,7 @@ proc port_clocks::branch {clock corner max_sinks tolerance rounds} {
     [$root findITerm A] connect $tap
     [$root findITerm Y] connect $root_net
     set leaf_index 0
-    foreach leaf_group [port_clocks::clusters $group $max_sinks] {
+    foreach leaf_group [port_clocks::leaf_groups $group $max_sinks 25] {
       lassign [port_clocks::centre $leaf_group] lx ly
       set leaf [odb::dbInst_create $block $leaf_master "clkport_leaf_${index}_$leaf_index"]
       $leaf setLocation $lx $ly
@@ -156,6 +156,32 @@ proc port_clocks::branch {clock corner max_sinks tolerance rounds} {
     }
   }
   detailed_placement
+}
+
+# Leaf groups of at most max_sinks registers, and a leaf of its own for
+# each register more than reach (um) from its group's centre. A port
+# register placed beside its pin at the east edge went into a leaf with
+# two registers 170 um away, and its clock pin's edge read 109 ps at the
+# slow corner on a trial's global route.
+proc port_clocks::leaf_groups {group max_sinks reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  foreach leaf_group [port_clocks::clusters $group $max_sinks] {
+    lassign [port_clocks::centre $leaf_group] cx cy
+    set near {}
+    foreach iterm $leaf_group {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $cx) + abs($y - $cy) > $reach * $dbu} {
+        lappend found [list $iterm]
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {[llength $near] > 0} {
+      lappend found $near
+    }
+  }
+  return $found
 }
 
 proc port_clocks::centre {iterms} {
