@@ -93,3 +93,47 @@ The slowest clock pin at typical is 48.1 ps
 (``u_bypass.safety_valid$_SDFF_PN0_/CLK``), against the 60 ps target.
 The check passed. The SDC sets no ``set_max_transition -clock_path``, so
 the check compares no pin with an SDC limit; the figure is printed.
+
+The rate switches on the final netlists
+---------------------------------------
+
+``make check-switch-netlist`` runs the bench's ``rate_switch`` run (ten
+live HS/LS switches under traffic, seed 1) on sign-off's final netlists of
+both levels: the top's, with the lane netlist in each of ``u_lane0`` to
+``u_lane3``, the bench's SRAM models and zero-delay cell models from the
+kit's Liberty. It ran at zero delay, with no SDF, since Verilator takes no
+SDF. Every output pulse is then a whole input pulse unless the muxes' logic
+cuts one, so the check tests that logic on the routed netlists, and not the
+widths that the layout's delays give. A latch model updates as a flip-flop
+sees it, so a flip-flop clocked on the edge that opens a latch takes the
+latch's old value. ``scan_mode`` and ``scan_en`` stay at 0 throughout,
+and ``scan_in`` is tied to 0.
+
+Run on the fifth pass's final netlists (commit c918143), 4 build threads:
+
+================ ============================== ========= ========= ======== =======
+Output           Net                            Narrowest Narrowest Limit    Narrow
+                                                high      low                pulses
+================ ============================== ========= ========= ======== =======
+core mux         ``u_clocking.core_source_clk`` 0.500 ns  0.500 ns  0.450 ns 0
+core test mux    ``core_clk``                   0.500 ns  0.500 ns  0.450 ns 0
+lane muxes (4)   ``u_clocking.selected_clk``    1.250 ns  1.250 ns  1.125 ns 0
+lane test muxes  ``lane_clk``                   1.250 ns  1.250 ns  1.125 ns 0
+(4)
+================ ============================== ========= ========= ======== =======
+
+The lane nets are those of ``u_lane0`` to ``u_lane3``, each with the same
+figures.
+
+Each of the ten outputs changed rate ten times, ``core_clk_sel`` changed
+ten times and each ``phy_lock`` 23 times. The bench passed: it delivered
+all 8,443 expected entries exactly, those of the two superframes that each
+lane sends after each switch included. The build took 168 s and the run
+335 s, 509 s for the target; from the two final databases instead of the
+netlists it took 517 s and gave the same figures.
+
+``make selftest-switch-netlist`` replaces the core mux's output OR in a
+copy of the top netlist by an AO22 that picks ``core_a_clk`` or
+``core_b_clk`` on ``core_clk_sel`` at once. The check then fails with 7
+narrow pulses at the core mux and 7 at the core test mux, the narrowest a
+low pulse of 0.174 ns (512 s).

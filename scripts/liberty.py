@@ -180,7 +180,7 @@ def expression(text):
     return result
 
 
-def state_block(cell, arguments, inner, kind):
+def state_block(cell, arguments, inner, kind, latch_edges=False):
     """Verilog for one ff or latch group"""
     names = [name.strip() for name in arguments.split(",")]
     if len(names) != 2:
@@ -199,11 +199,14 @@ def state_block(cell, arguments, inner, kind):
         data = expression(attribute(inner, "data_in"))
         enable = expression(attribute(inner, "enable"))
         lines.append(f"  wire {state}_enable = {enable};")
+        if latch_edges:
+            lines.append(f"  wire {state}_data = {data};")
+            data = f"{state}_data"
     if clear:
         lines.append(f"  wire {state}_clear = {expression(clear)};")
     if preset:
         lines.append(f"  wire {state}_preset = {expression(preset)};")
-    assign = "<=" if kind == "ff" else "="
+    assign = "<=" if kind == "ff" or latch_edges else "="
     branches = []
     if clear and preset:
         first = both_value.get(attribute(inner, "clear_preset_var1") or "X")
@@ -219,6 +222,11 @@ def state_block(cell, arguments, inner, kind):
         events += [f"posedge {state}_{name}" for name, used in (("clear", clear), ("preset", preset)) if used]
         lines.append(f"  always @({' or '.join(events)})")
         branches.append((None, data, f"~({data})"))
+    elif latch_edges:
+        events = [f"edge {state}_{name}" for name, used in
+                  (("enable", True), ("data", True), ("clear", clear), ("preset", preset)) if used]
+        lines.append(f"  always @({' or '.join(events)})")
+        branches.append((f"{state}_enable", data, f"~({data})"))
     else:
         lines.append("  always @*")
         branches.append((f"{state}_enable", data, f"~({data})"))
@@ -249,8 +257,14 @@ def clock_gate_block(cell):
     return [f"  reg {state};", "  always @*", f"    if (!{clock}) {state} = {latched};"]
 
 
-def model(cell):
-    """A zero-delay Verilog module for a cell"""
+def model(cell, latch_edges=False):
+    """A zero-delay Verilog module for a cell.
+
+    With latch_edges, a latch updates on the edges of its inputs with
+    nonblocking assignments, so that a flop clocked on the edge that opens
+    the latch takes the latch's old value. Verilator gives an always @*
+    latch's new value to such a flop.
+    """
     pins = cell.inputs + list(cell.outputs)
     lines = [f"module {cell.name} ({', '.join(pins)});"]
     lines += [f"  input {pin};" for pin in cell.inputs]
@@ -258,7 +272,7 @@ def model(cell):
     for arguments, inner in cell.flops:
         lines += state_block(cell, arguments, inner, "ff")
     for arguments, inner in cell.latches:
-        lines += state_block(cell, arguments, inner, "latch")
+        lines += state_block(cell, arguments, inner, "latch", latch_edges)
     if cell.clock_gate:
         lines += clock_gate_block(cell)
     for pin, function in cell.outputs.items():

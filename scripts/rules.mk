@@ -19,10 +19,11 @@ FLAT_INPUTS = --lane $(LANE_NETLIST) --top $(TOP_NETLIST) --lane-spef '$(LANE_SP
   --jobs $(OWN_JOBS)
 
 OWN_CHECKS = check-scan-agg_lane check-scan-newmarket_agg check-flat-timing check-clocks check-vt \
-  check-four-state check-switch check-floorplan-agg_lane check-floorplan-newmarket_agg check-wells \
-  check-shift-cuts
+  check-four-state check-switch check-switch-netlist check-floorplan-agg_lane check-floorplan-newmarket_agg \
+  check-wells check-shift-cuts
 OWN_SELFTESTS = selftest-scan selftest-flat-timing selftest-clocks selftest-vt \
-  selftest-four-state selftest-switch selftest-floorplan selftest-pin-order selftest-wells selftest-shift-cuts
+  selftest-four-state selftest-switch selftest-switch-netlist selftest-floorplan selftest-pin-order \
+  selftest-wells selftest-shift-cuts
 
 .PHONY: check-scan-agg_lane check-scan-newmarket_agg check-flat-timing check-clocks check-vt check-wells \
   check-shift-cuts selftest-scan selftest-flat-timing selftest-clocks selftest-vt selftest-wells \

@@ -97,8 +97,8 @@ uncertainty; sign-off figures are on extracted parasitics at every corner.
 | DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top, routed to the router's own end (nine passes, 2 h 21 min on 14 threads): routing and LVS shorts pass, 4 DRC markers of M5.AUX.3 (an M5 wire that bends) on the deck's 189 windows; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane sign-off; top sign-off and check-wells, fifth pass, c918143 |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane sign-off (bench) |
-| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125) | check-switch, 412c7f4 |
-| Rate switch: streams flow again | within two superframes | met in ten switches | bench rate_switch |
+| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125); the same at the core and lane glitch-free and test muxes of both final netlists, at zero delay with no SDF | check-switch, 412c7f4; check-switch-netlist on the fifth pass, c918143 |
+| Rate switch: streams flow again | within two superframes | met in ten switches, on the RTL and on both final netlists | bench rate_switch; check-switch-netlist on the fifth pass, c918143 |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20 (with the extra bench of directed cases; 27 and 17 by the bench's twelve runs alone); 8 survivors at both levels are listed, with their reasons, in runs/newmarket_agg_signoff_4.rst | lane sign-off, fifth pass, c918143 |
 | Coverage | 90% lines and branches | 100% and 100% | lane sign-off |
 | Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state, 412c7f4 |
@@ -171,6 +171,7 @@ Other targets:
 | `make handoff`, `make check-handoff`, `make selftest-handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels from the last sign-off in `build/handoff` (`HANDOFF_BUILD=` reads another build folder); the views read back against the netlists, and the check on a broken copy |
 | `make check-wells`, `make check-shift-cuts` | n-well taps of the top's GDS at every level (stands in for sign-off's wells item); proof that the shift-mode hold exceptions (top and flat) change no chain |
 | `make check-four-state`, `make check-switch` | Icarus reset check, ten live rate switches with pulse widths |
+| `make check-switch-netlist`, `make selftest-switch-netlist` | the ten switches on both levels' final netlists, at zero delay since Verilator takes no SDF, with pulse widths at the core and lane glitch-free and test muxes (part of `make check-own`); the check on a copy whose core mux output follows the select at once |
 | `make check-floorplan-agg_lane`, `make selftest-floorplan` | floorplan and scan targets, and the check's self-test |
 | `make check-floorplan-newmarket_agg CHECK_ODB=...` | the top's floorplan targets on a floorplan, placed or final database, with its pins held to the integration guide's pin-order tables |
 | `make pin-order-newmarket_agg`, `make selftest-pin-order` | pin-order tables of the top's final layout written into the integration guide, and the comparison's self-test on a copy with one pin moved |
