@@ -9,67 +9,46 @@ OpenROAD-flow-scripts as two levels: the lane partition `agg_lane`, hardened
 once and placed four times, and the top `newmarket_agg`. The core clock runs
 at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
-![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (fifth pass)](runs/newmarket_agg.png)
+![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (release 1.0 run)](runs/newmarket_agg.png)
 
-**Status: the lane partition is signed off (SIGNOFF PASS); the top is not
-(its last full run read SIGNOFF FAIL, 21 checks passed; every miss is on a pending row, and the checks that failed beyond them were pending rows that now pass, which are removed).**
-The fifth pass, `make signoff` at commit c918143 (runs/newmarket_agg_signoff_4.rst),
-rebuilt the top from its RTL to its GDS and ran sign-off and the own checks
-at both levels. It ran in the same checkout as the partition's steps, which
-had run from an empty build folder at commit 04b2a51 with the same
-partition inputs, and which it reused by content (the partition's own
-sign-off ran again in the pass). The top's detailed routing ran to the
-router's own end and finished clean after nine passes in 2 h 21 min on 14
-threads; the top's steps took 3 h 21 min in all, sign-off included.
-The partition: SIGNOFF PASS, 28 checks passed. The top: routing, drc
-(but for 4 markers of one rule), lvs (but for the wells item, a sign-off
-fault), electrical, ir (1.33%), power, equivalence, gate-level simulation,
-the bench, mutants and the rest pass. Figures of the final layout: the
-east leg's fullest 10 um bin is 73% (3 bins above 70%; 68.5% after the
-tree), shown in runs/newmarket_agg_density.png. What remains:
+**Release 1.0, commit ed26521.** The lane partition is signed off
+(SIGNOFF PASS). The top is not signed off: its release run reads SIGNOFF
+FAIL with 23 checks passed. Two checks failed only on pending rows under
+which nothing fails any more (drc and clocks, whose rows are removed), and
+four stay open on pending rows: slack, sdc, lvs and record.
 
-- Setup -15.6 ps at SS in HS, 12 endpoints (-89.2 ps in all), worst
-  `u_mux.channel_valid[0]` to the bypass port's `u_bypass.safety_data[30]`.
-  The repair rounds ended at +2.2 ps on global-route parasitics.
-- Hold -5.2 ps at FF in shift, 8 endpoints, from the lane scan inputs
-  (`scan_in[15]` into `u_lane3/scan_in[3]`). Hold behind `isp_ready` in HS
-  and LS now passes at every corner.
-- Clock-pin slew at typical: 71.1 ps at 10 of 8,563 pins, all on the row
-  counters' gated leaves (limit 60).
-- 4 DRC markers of M5.AUX.3 (an M5 wire that bends), in the east leg.
-- The 8 lane-tree scan outputs are unconstrained (partition views).
-- LVS wells (a `tool:` row; `make check-wells` stands in and passes) and
-  the record row.
+The release run is `make signoff` at commit ed26521 with `make handoff`
+after it (runs/newmarket_agg_signoff_5.rst). It ran in a clean checkout
+whose build folder was empty at the start of the session. The partition's
+flow had run from that empty folder at commit d9cf890, with the same
+partition inputs, and the run reused it by content; the top's synthesis
+and placement ran at commit fa2a741 in a first start that was stopped in
+global routing, with the same inputs. Every top stage from the clock tree
+on ran at ed26521. The top's detailed routing ran to the router's own end
+and finished clean after seven passes in 2 h 5 min on 14 threads, and the
+top's steps from the clock tree to the end of sign-off took 2 h 43 min.
 
-Own checks: 9 of 11 pass. Flat timing fails in HS setup (-15.6 ps) and in
-shift hold (-38.5 ps at SS, -50.9 ps at TT, -59.7 ps at FF, from the scan
-inputs and `isp_ready`), and the flat core skew is 110.1 ps at SS (100 at
-most; FF passes). The top's floorplan check passes.
+What is open at the top:
 
-- The fourth pass's router violations came from the clock-tree stage's
-  6,730 hold cells, nearly all on scan inputs between clock groups, which
-  packed the east leg to 95% in 10 um bins. The chains are now stitched by
-  clock group with 111 lockup latches, the tree is sized for its load, and
-  after the tree no 10 um bin is above 70% (fullest 68.5%).
-- The port registers of the ISP and bypass ports hang on branches of their
-  own, built like the gated branches, so that they track the budgets'
-  reference register at both corners.
-- The repair rounds run between global and detailed routing, on
-  global-route parasitics and with margins
-  (`flow/newmarket_agg/repair_rounds.tcl`), since a post-route ECO on the
-  first pass's routed top could not be routed in detail
-  (runs/newmarket_agg_eco_1.rst).
-- Sign-off's LVS wells item counts only the tap cells that the top's
-  database instantiates, so the partitions' own taps count as none; it is a
-  `tool:` row, and the own check `make check-wells` stands in (pass on the
-  first, fourth and fifth passes' GDS; the item reads 1,196 untied n-wells,
-  all inside the partitions, with signoff 1.6d).
-- The 8 unconstrained scan outputs come from the partition's HS view, which
-  has no arc for the lane tree's pins (runs/newmarket_agg_views_1.rst).
-- In shift mode, hold from registers into the data inputs of scan flops and
-  synchronizer first stages is dropped at the top and in flat timing, since scan_en holds
-  every scan flop on its scan input there; `make check-shift-cuts` proves on
-  the final netlists that this changes no chain.
+- Setup -17.3 ps at SS in HS, 15 endpoints (-36.2 ps in all), worst
+  `u_mux.channel_valid[3]` to `u_bypass.g_entry[12].stored_data[40]`.
+  The repair rounds ended at +1.0 ps on global-route parasitics.
+- Hold -28.8 ps at SS (-26.7 ps at FF) in every mode at one endpoint, the
+  scan link from the port register `u_bypass.safety_data[16]` into
+  `u_regs.lane_rdata[1][11]`, which the repair rounds read as met.
+- In shift, sign-off times the partitions by their HS view, which relates
+  the lane-tree chain ends to the lane clocks, and its port-budget check
+  cannot see the partitions' registers (`tool:` rows). Flat timing stands
+  in for both.
+- LVS wells (a `tool:` row; `make check-wells` stands in) and the record
+  row.
+
+Own checks: 11 of 12 pass in the release run, among them the flat clock
+check (core skew 96.7 ps, insertion 585.0 ps at SS), the rate switches on
+both final netlists and the floorplan checks. Flat timing fails on the
+setup and hold endpoints above and on shift hold (-28.8 ps at SS, -26.7 ps
+at FF, 23 endpoints at FF; the fifth pass read -38.5 and -59.7 ps); every
+path across the partitions' boundaries meets in every mode.
 
 **RTL freeze: commit 412c7f4.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review or a
@@ -77,64 +56,60 @@ failing test, recorded in `runs/` with the change.
 
 ## Targets and results
 
-Figures name the run record in `runs/` (or the check) and the commit of the
-sources that gave them. Timing includes 5% derates and 3% setup
-uncertainty; sign-off figures are on extracted parasitics at every corner.
+Figures are from the release run at commit ed26521
+(runs/newmarket_agg_signoff_5.rst) unless another run is named. Timing
+includes 5% derates and 3% setup uncertainty; sign-off figures are on
+extracted parasitics at every corner.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition size | about 23,000 cells | 22,320 cells at 22 contexts (synthesis count); 20,947 in sign-off's count | synthesis count, 9bb4975; lane sign-off, 929bb6b |
-| Top's own size | about 15,000 cells | 19,051 cells | top placement, 6ecad7a |
+| Partition size | about 23,000 cells | 22,320 cells at 22 contexts (synthesis count); 20,947 in sign-off's count | synthesis count, 9bb4975; lane sign-off in the release run |
+| Top's own size | about 15,000 cells | 19,051 cells | top sign-off in the release run |
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
 | Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition +27.3 ps setup, +6.2 ps hold (sign-off); top -15.6 ps setup (SS, HS, 12 endpoints), hold -5.2 ps (FF, shift, 8 endpoints from the lane scan inputs), HS and LS hold met | lane sign-off, 929bb6b, and the fifth pass; top sign-off, fifth pass, c918143 |
-| Lane clock insertion, skew | 350 ps, 80 ps | 256 ps, 16.7 ps | lane sign-off |
-| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | skew 110.1 ps flat on sign-off's extraction at SS (met at FF); the fourth pass read 115.0 ps | check-clocks on the fifth pass, c918143 |
-| Clock-pin slew at typical | 60 ps | partition 37.7 ps; top 71.1 ps at 10 of 8,563 pins on the row counters' gated leaves (the fourth pass read 85.0 ps at one pin) | lane sign-off; top sign-off, fifth pass, c918143 |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | check-vt on the fourth pass, 4498455 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% (VDD) and 1.15% (VSS) with the 10.8 um mesh | lane sign-off; top sign-off, fifth pass, c918143 |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top, routed to the router's own end (nine passes, 2 h 21 min on 14 threads): routing and LVS shorts pass, 4 DRC markers of M5.AUX.3 (an M5 wire that bends) on the deck's 189 windows; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane sign-off; top sign-off and check-wells, fifth pass, c918143 |
-| Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane sign-off (bench) |
-| Bypass latency without contention | at most 7 core cycles | 5 | lane sign-off (bench) |
-| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125); the same at the core and lane glitch-free and test muxes of both final netlists, at zero delay with no SDF | check-switch, 412c7f4; check-switch-netlist on the fifth pass, c918143 |
-| Rate switch: streams flow again | within two superframes | met in ten switches, on the RTL and on both final netlists | bench rate_switch; check-switch-netlist on the fifth pass, c918143 |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20 (with the extra bench of directed cases; 27 and 17 by the bench's twelve runs alone); 8 survivors at both levels are listed, with their reasons, in runs/newmarket_agg_signoff_4.rst | lane sign-off, fifth pass, c918143 |
-| Coverage | 90% lines and branches | 100% and 100% | lane sign-off |
-| Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state, 412c7f4 |
+| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2, 92,043 um2 | sign-off goals in the release run |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off); top setup -17.3 ps (SS, HS, 15 endpoints), hold -28.8 ps at one scan link in every mode | lane and top sign-off in the release run |
+| Lane clock insertion, skew | 350 ps, 80 ps | at most 299.2 ps, 25.8 ps (flat, SS) | check-clocks in the release run |
+| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.0 ps, 96.7 ps (fifth pass: 597.1 ps, 110.1 ps) | check-clocks in the release run |
+| Clock-pin slew at typical | 60 ps | top 46.0 ps, 0 of 8,561 pins over (fifth pass: 71.1 ps at 10 pins); partition met (sign-off) | top and lane sign-off in the release run |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | check-vt in the release run |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% (VDD), 1.16% (VSS) | lane and top sign-off in the release run |
+| Power in HS, sustained workload (TT) | reported | partition 24.0 mW; whole hub 141.3 mW, 135.6 mW of it in the macros (partitions and SRAMs, each SRAM taken as 2 mW) | lane and top sign-off in the release run |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: routing, DRC and LVS shorts pass; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane and top sign-off, check-wells, release run |
+| Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane and top sign-off (bench) |
+| Bypass latency without contention | at most 7 core cycles | 5 | lane and top sign-off (bench) |
+| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125), at the glitch-free and test muxes, on the RTL and on both final netlists at zero delay (Verilator takes no SDF) | check-switch and check-switch-netlist in the release run |
+| Rate switch: streams flow again | within two superframes | met in ten switches on the RTL and on both final netlists | bench rate_switch, check-switch-netlist |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 27 of 30, 19 of 20 (with the extra bench of directed cases); the survivors are listed in runs/newmarket_agg_signoff_4.rst | lane and top sign-off in the release run |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.6% and 99.5% | lane and top sign-off in the release run |
+| Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state in the release run |
 
 What is closed: the specification, interface, review table and integration
 guide; the RTL of both levels at full size, frozen; the reference model and
 the twelve-run testbench, with the mutation and coverage bars met and
-coverage in CI; constraints for the three modes at both levels; the lane
-partition from RTL to GDS with SIGNOFF PASS, and its views written one
-corner a session without driving cells; the top's balanced core tree
-(gated branches driven from their gates and delayed into line), its
-floorplan on the partitions' and SRAMs' track grids, and its global route
-without overflow.
+coverage in CI; constraints for the three modes at both levels, with the
+top's PHY budget counted from the partitions' lane registers; the lane
+partition from RTL to GDS with SIGNOFF PASS; the top's clock tree (flat
+skew, insertion and clock-pin slew within their limits), its power grid,
+detailed routing to the router's own end with no violation, DRC, routing
+and LVS shorts; the hand-off views (written from the release run and read
+back) and the pin-order tables, which the release run's final layout
+matches at all 390 pins.
 
-What is open: the top's closure to SIGNOFF PASS, and with it passing
-runs of the own checks on its final layout (fifth pass,
-runs/newmarket_agg_signoff_4.rst).
+What is open: the top's closure to SIGNOFF PASS (the setup and hold
+misses above), flat timing over both levels, and the `tool:` items.
 
-- Setup -15.6 ps at SS in HS into the bypass port's registers, which now
-  clock on their own branch; the global-route estimate read +2.2 ps.
-- Shift hold: -5.2 ps at FF into the partitions' scan inputs at sign-off,
-  and flat shift hold down to -59.7 ps (scan inputs and `isp_ready`).
-- Clock-pin slew at typical, 71.1 ps at 10 gated-leaf pins: the leaves
-  need less load or more drive than extraction showed.
-- Flat core skew 110.1 ps at SS; one late free leaf
-  (`clkbuf_leaf_51_core_clk_regs`, 66 um from its parent) sets the late
-  side.
-- 4 DRC markers of one M5 rule.
-- The partition's views have arcs for the lane-tree pins (written with the
-  master clocks), and the top's PHY budget counts from the partition's lane
-  registers (run record Partition views on the master clocks). Timed on the
-  fifth pass's layouts, the PHY inputs meet at both levels and flat; the
-  top's layout has not been rebuilt with them. Sign-off reads the HS view in
-  shift too, where it times the lane chain ends on `rx_clk` (`tool:` rows),
-  and its port budget check cannot see the lane registers (`tool:` row).
-- The top has no recorded sign-off figures (`record` row).
+Release run, top steps at commit ed26521:
+
+| Step | Time | Result |
+|---|---|---|
+| Clock tree | 4 min 35 s | 744 gated leaves of BUFx12, 4 port branches |
+| Global route and five repair rounds | 7 min | no overflow; setup +1.0 ps, hold +16.7 ps at SS on global-route parasitics |
+| Detailed route, 14 threads | 2 h 5 min 28 s | 21,775, 4,040, 3,459, 204, 1, 1, 0 violations by pass |
+| Final stage | 3 min 27 s | GDS, SPEF |
+| Sign-off | 23 min | SIGNOFF FAIL, 23 passed |
+| Hand-off (`make handoff`, `make check-handoff`) | 4 min 30 s, and 27 s | 50 files with their manifest; the 18 Liberty views and both LEF views read back against the netlists: PASS |
 
 ## Using the repository
 
