@@ -20,11 +20,14 @@
 # ORFS sources this file inside a procedure, so the router's arguments are
 # the detailed-routing script's global all_args.
 
-# The timing sessions, corner:mode:view, the view being the partition's.
-# Sign-off reads the partitions' HS view in every mode, and the shift view
-# relates the lane-tree chain ends to scan_clk, so shift is timed with both.
-# The slow session comes last and gives the cells.
-set eco_rounds {fast:hs:hs fast:ls:ls fast:shift:shift fast:shift:hs slow:hs:hs}
+# The timing sessions, corner:mode:view:task, the view being the
+# partition's (eco_hold.tcl). Sign-off reads the partitions' HS view in
+# every mode, and the shift view relates the lane-tree chain ends to
+# scan_clk, so shift is timed with both. The ports session lists the port
+# paths in shift at the slow corner under the guard below, and the last
+# session gives the cells.
+set eco_rounds {fast:hs:hs:list fast:ls:ls:list fast:shift:shift:list fast:shift:hs:list
+  slow:shift:shift:ports slow:hs:hs:cells}
 
 # An endpoint whose hold slack at the fast corner lies under the trigger
 # gets cells up to the margin, about 12 ps each at the fast corner and 50 ps
@@ -38,6 +41,15 @@ set ::env(ECO_HOLD_MARGIN_PS) 10
 set ::env(ECO_FAST_CELL_PS) 12
 set ::env(ECO_CELL_COST_PS) 50
 set ::env(ECO_SETUP_GUARD_PS) 20
+
+# Port paths in shift at the slow corner keep the guard of hold that flat
+# timing's mean arrival asks for (37.6 ps below sign-off's reading in the
+# seventh pass, see eco_hold.tcl), with a margin; an HB1xp67 gives about
+# 25 ps there. The PHY inputs are left out: their budget counts from the
+# lane registers in sign-off and flat timing alike.
+set ::env(ECO_PORT_GUARD_PS) 50
+set ::env(ECO_SLOW_CELL_PS) 25
+set ::env(ECO_PORTS) {isp_ready cfg_req cfg_write cfg_addr* cfg_wdata* scan_en scan_in*}
 
 set eco_script [file join [file dirname [file normalize [info script]]] eco_hold.tcl]
 set eco_results $::env(RESULTS_DIR)
@@ -55,9 +67,10 @@ write_db $eco_pre
 set eco_start [clock seconds]
 set eco_failed [catch {
 foreach eco_spec $eco_rounds {
-  lassign [split $eco_spec :] eco_corner eco_mode eco_view
-  set eco_log $::env(LOG_DIR)/5_2_route_eco_${eco_corner}_${eco_mode}_$eco_view.log
-  puts "post_drt: hold at the routed wires, $eco_mode at the $eco_corner corner ($eco_view view)"
+  lassign [split $eco_spec :] eco_corner eco_mode eco_view eco_task
+  set eco_log $::env(LOG_DIR)/5_2_route_eco_${eco_corner}_${eco_mode}_${eco_view}_$eco_task.log
+  puts "post_drt: hold at the routed wires, $eco_mode at the $eco_corner corner ($eco_view view): $eco_task"
+  set ::env(ECO_TASK) $eco_task
   set ::env(ECO_CORNER) $eco_corner
   set ::env(ECO_MODE) $eco_mode
   set ::env(ECO_VIEW_MODE) $eco_view
