@@ -308,8 +308,9 @@ Read them with these points in mind:
 
 - Both levels use the kit's RVT and LVT cells. The partition mixes them
   throughout; the top uses RVT cells, with LVT twins on its longest paths,
-  swapped in after routing. Read both flavours' Liberty and LEF with the
-  netlists.
+  swapped in after routing, and SLVT twins on the delay stages that carry
+  scan_clk to the partitions. Read the three flavours' Liberty and LEF with
+  the netlists.
 - ASAP7 has one set of extraction rules, so the three SPEF files of a level
   are one extraction.
 - Each SDC file is written from the constraints of its mode as sign-off

@@ -1,22 +1,36 @@
 # Newmarket-AGG top: threshold swaps on the routed top
 #
-# The ASAP7 LVT cells have the RVT cells' outlines, pins and obstructions;
-# only the threshold implant layer and the name differ. Swapping a cell
-# between the two flavours therefore changes no placement and no wire, so
-# this post-route repair needs neither legalization nor routing. It runs in
-# one session a corner, on the routed top's extracted wires:
-#  slow: the partitions' scan_clk delay stages to LVT (see below); then
-#        setup at the slow corner in HS. Each endpoint short of the margin
-#        has every RVT logic cell of its worst path swapped to LVT, pass by
-#        pass, until the endpoints meet the margin or no RVT cell is left
-#        on their paths. Delay cells (HB*) keep their flavour, since they
-#        are there for hold.
-#  fast: hold at the fast corner in HS. A swap makes a cell faster on every
-#        path through it, so each endpoint that misses hold here and has a
-#        swapped cell on its shortest path gets those cells back to RVT.
+# The ASAP7 LVT and SLVT cells have the RVT cells' outlines, pins and
+# obstructions; only the threshold implant layer and the name differ.
+# Swapping a cell between the flavours therefore changes no placement and no
+# wire, so this post-route repair needs neither legalization nor routing. It
+# runs in one session a corner and mode, on the routed top's extracted
+# wires:
+#  slow:  the partitions' scan_clk delay stages to SLVT (see below); then
+#         setup at the slow corner in HS. Each endpoint short of the margin
+#         has every RVT logic cell of its worst path swapped to LVT, pass by
+#         pass, until the endpoints meet the margin or no RVT cell is left
+#         on their paths. Delay cells (HB*) keep their flavour, since they
+#         are there for hold, and so do the guard's cells.
+#  guard: hold in shift at the slow corner. Each cell on a hold path from
+#         the ports ECO_PORTS whose slack lies under ECO_PORT_GUARD_PS keeps
+#         its flavour from then on (ECO_PROTECT), and a swapped one goes
+#         back to RVT where the slow session left ECO_GUARD_SETUP_PS of setup
+#         through it (the isp_ready paths' first cells serve the longest
+#         paths into the ISP stage as well, and stay). The guard is the routing step's (post_drt.tcl): flat
+#         timing counts these ports' budgets from the mean arrival over both
+#         levels' registers and reads their hold about 38 ps below sign-off
+#         at the slow corner in shift (eco_hold.tcl). In the seventh pass
+#         (run newmarket_agg_signoff_6) the setup swaps sped the isp_ready
+#         paths into the ISP stage by more than 26 ps, and flat timing read hold
+#         misses of -10.4 ps at 31 of them. A second slow session then
+#         repairs what the reverted cells leave short, with other cells.
+#  fast:  hold at the fast corner in HS. A swap makes a cell faster on every
+#         path through it, so each endpoint that misses hold here and has a
+#         swapped cell on its shortest path gets those cells back to RVT.
 # The swaps are written to ECO_SWAPS (instance, old and new master), which
-# the fast session reads and rewrites. A first session (ECO_CORNER=extract)
-# extracts the routed wires into ECO_SPEF, which both corners read, since
+# each later session reads and rewrites. A first session (ECO_CORNER=extract)
+# extracts the routed wires into ECO_SPEF, which the others read, since
 # the wires are the same and the platform has one set of extraction rules.
 # It writes no database: extraction drops the router's patches from the
 # database (a trial that wrote the database after extracting left ten M2
@@ -29,12 +43,13 @@ proc setting {name} {
   return $::env($name)
 }
 
-set corner [setting ECO_CORNER]
-if {$corner ni {extract slow fast}} {
-  error "eco_vt.tcl: ECO_CORNER is $corner, not extract, slow or fast"
+set step [setting ECO_CORNER]
+if {$step ni {extract guard slow fast}} {
+  error "eco_vt.tcl: ECO_CORNER is $step, not extract, guard, slow or fast"
 }
+set corner [expr {$step eq "guard" ? "slow" : $step}]
 set spef_file [setting ECO_SPEF]
-if {$corner eq "extract"} {
+if {$step eq "extract"} {
   read_db [setting ECO_IN]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -42,25 +57,28 @@ if {$corner eq "extract"} {
   puts "eco: extracted the routed wires to $spef_file"
   exit
 }
-set mode hs
+set mode [expr {$step eq "guard" ? "shift" : "hs"}]
 set margin_ps [setting ECO_SETUP_MARGIN_PS]
 set hold_margin_ps [setting ECO_HOLD_MARGIN_PS]
 set swaps_file [setting ECO_SWAPS]
 set report_file [setting ECO_REPORT]
 
-# The corner's Liberty, RVT as the flow reads it and the LVT twins beside it
+# The corner's Liberty, RVT as the flow reads it and the LVT and SLVT twins
+# beside it. Sign-off reads the partitions' HS view in every mode.
 set libs {}
 foreach lib [setting [string toupper $corner]_LIB_FILES] {
   if {[string match */agg_lane_*.lib $lib]} {
-    set lib $::env(AGG_LANE_VIEWS)/agg_lane_${mode}_$corner.lib
+    set lib $::env(AGG_LANE_VIEWS)/agg_lane_hs_$corner.lib
   }
   lappend libs $lib
   if {[string match *_RVT_* [file tail $lib]]} {
-    set twin [file join [file dirname $lib] [string map {_RVT_ _LVT_} [file tail $lib]]]
-    if {![file exists $twin]} {
-      error "eco_vt.tcl: no LVT Liberty $twin beside $lib"
+    foreach flavour {LVT SLVT} {
+      set twin [file join [file dirname $lib] [string map [list _RVT_ _${flavour}_] [file tail $lib]]]
+      if {![file exists $twin]} {
+        error "eco_vt.tcl: no $flavour Liberty $twin beside $lib"
+      }
+      lappend libs $twin
     }
-    lappend libs $twin
   }
 }
 foreach lib $libs {
@@ -70,11 +88,13 @@ read_db [setting ECO_IN]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The LVT cells' LEF, once
-set lvt_lef [lindex [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_*.lef] 0]
-if {[$db findMaster BUFx2_ASAP7_75t_L] eq "NULL"} {
-  read_lef -library $lvt_lef
-  puts "eco: read the LVT cells from $lvt_lef"
+# The LVT and SLVT cells' LEF, once
+foreach tag {L SL} {
+  set vt_lef [lindex [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${tag}_1x_*.lef] 0]
+  if {[$db findMaster BUFx2_ASAP7_75t_$tag] eq "NULL"} {
+    read_lef -library $vt_lef
+    puts "eco: read the cells of flavour $tag from $vt_lef"
+  }
 }
 
 # The routed wires' parasitics, then the constraints with the tree built,
@@ -145,13 +165,19 @@ proc path_instances {path_delay name} {
   return $insts
 }
 
-# The swaps so far: instance -> {old master, new master}
+# The swaps so far: instance -> {old master, new master}; and the setup
+# slack at the slow corner in HS through each swapped cell, as the last slow
+# session left it
 set swaps {}
-if {$corner eq "fast"} {
+set swap_setup {}
+if {[file exists $swaps_file]} {
   set in [open $swaps_file]
   foreach line [split [string trim [read $in]] "\n"] {
     if {$line ne ""} {
       dict set swaps [lindex $line 0] [lrange $line 1 2]
+      if {[llength $line] > 3} {
+        dict set swap_setup [lindex $line 0] [lindex $line 3]
+      }
     }
   }
   close $in
@@ -159,9 +185,26 @@ if {$corner eq "fast"} {
 proc write_swaps {} {
   set out [open $::swaps_file w]
   dict for {inst masters} $::swaps {
-    puts $out [list $inst {*}$masters]
+    set line [list $inst {*}$masters]
+    if {[dict exists $::swap_setup $inst]} {
+      lappend line [dict get $::swap_setup $inst]
+    }
+    puts $out $line
   }
   close $out
+}
+
+# The worst setup slack through a cell's outputs, in ps; INF where no
+# constrained path runs through it
+proc setup_through {inst_name} {
+  set worst INF
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 proc swap_to {inst_name master_name} {
@@ -171,7 +214,68 @@ proc swap_to {inst_name master_name} {
 set before [figures]
 puts "eco: $mode at the $corner corner before: $before"
 
-if {$corner eq "slow"} {
+# The guard's cells: instances that keep their flavour
+set protect_file [setting ECO_PROTECT]
+set protect {}
+if {[file exists $protect_file]} {
+  set in [open $protect_file]
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {$line ne ""} {
+      dict set protect $line 1
+    }
+  }
+  close $in
+}
+
+if {$step eq "guard"} {
+  # The cells of each port endpoint's shortest path while it lies under the
+  # guard, the capturing register aside: each keeps its flavour from here
+  # on, and a swapped one goes back. Its other paths keep their swaps, since
+  # they may be the endpoint's longest ones (the isp_ready paths have both).
+  set guard_ps [setting ECO_PORT_GUARD_PS]
+  set setup_room_ps [setting ECO_GUARD_SETUP_PS]
+  set kept {}
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set ends 0
+    set reverted 0
+    foreach path_end [find_timing_paths -from [get_ports [setting ECO_PORTS]] -path_delay min \
+                        -slack_max $guard_ps -group_path_count 100000 -endpoint_path_count 1] {
+      incr ends
+      set endpoint_inst [[get_property $path_end endpoint] instance]
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [$pin instance] eq $endpoint_inst} {
+          continue
+        }
+        set inst_name [get_full_name [$pin instance]]
+        if {[dict exists $swaps $inst_name]} {
+          # Back only with setup to spare, as the slow session left it
+          set room [expr {[dict exists $swap_setup $inst_name] ? [dict get $swap_setup $inst_name] : -1e9}]
+          if {$room ne "INF" && $room < $setup_room_ps} {
+            dict set kept $inst_name $room
+            continue
+          }
+          swap_to $inst_name [lindex [dict get $swaps $inst_name] 0]
+          dict unset swaps $inst_name
+          incr reverted
+        }
+        dict set protect $inst_name 1
+      }
+    }
+    puts "eco: guard pass $pass: $ends port paths under $guard_ps ps of hold, $reverted cells back to RVT; [figures]"
+    if {$reverted == 0} {
+      break
+    }
+  }
+  set out [open $protect_file w]
+  foreach inst_name [lsort [dict keys $protect]] {
+    puts $out $inst_name
+  }
+  close $out
+  puts "eco: [dict size $protect] cells keep their flavour; [dict size $kept] swapped cells on those paths stay, with under $setup_room_ps ps of setup through them ([join [lsort [dict keys $kept]] {, }])"
+}
+
+if {$step eq "slow"} {
   # The partitions' scan_clk delay stages (gated_clocks.tcl) line the lane
   # trees up with the core tree in shift at the slow corner on placement
   # estimates. On the release 1.0 run's layout, flat timing in shift put the
@@ -185,7 +289,11 @@ if {$corner eq "slow"} {
   # nothing but partitions 0 to 2's stages in LVT as well, the fast corner
   # read -0.9 and -0.1 ps there. The stages, and every buffer upstream of
   # them whose loads are all such cells, carry scan_clk to the partitions
-  # alone, so they swap together.
+  # alone, so they swap together. With the same 34 cells in SLVT instead
+  # (a trial on the seventh pass's netlist, run newmarket_agg_signoff_6),
+  # flat timing in shift read no hold miss at the fast corner (+4.4 ps,
+  # scan_in[15] into partition 3) and moved the mean scan_clk arrival at
+  # the slow corner 15 ps earlier, which the port guard above covers.
   set lane_cells {}
   foreach cell [get_cells -quiet clkscan_delay_*] {
     dict set lane_cells [get_full_name $cell] 1
@@ -219,12 +327,12 @@ if {$corner eq "slow"} {
   foreach inst_name [dict keys $lane_cells] {
     set master [[[$block findInst $inst_name] getMaster] getName]
     if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
-      swap_to $inst_name ${base}_ASAP7_75t_L
-      dict set swaps $inst_name [list $master ${base}_ASAP7_75t_L]
+      swap_to $inst_name ${base}_ASAP7_75t_SL
+      dict set swaps $inst_name [list $master ${base}_ASAP7_75t_SL]
       incr lane_stages
     }
   }
-  puts "eco: $lane_stages cells that carry scan_clk to the partitions alone swapped to LVT ([join [lsort [dict keys $lane_cells]] {, }]); [figures]"
+  puts "eco: $lane_stages cells that carry scan_clk to the partitions alone swapped to SLVT ([join [lsort [dict keys $lane_cells]] {, }]); [figures]"
 
   # Swap the RVT logic cells of each short endpoint's worst path
   for {set pass 1} {$pass <= 10} {incr pass} {
@@ -234,7 +342,7 @@ if {$corner eq "slow"} {
       set name [lindex $entry 0]
       foreach inst_name [path_instances max $name] {
         set inst [$block findInst $inst_name]
-        if {$inst eq "NULL" || [dict exists $swaps $inst_name]} {
+        if {$inst eq "NULL" || [dict exists $swaps $inst_name] || [dict exists $protect $inst_name]} {
           continue
         }
         set master [[$inst getMaster] getName]
@@ -254,7 +362,7 @@ if {$corner eq "slow"} {
       break
     }
   }
-} else {
+} elseif {$step eq "fast"} {
   # Swap back the cells on the shortest path of each hold miss
   for {set pass 1} {$pass <= 10} {incr pass} {
     set reverted 0
@@ -276,6 +384,11 @@ if {$corner eq "slow"} {
     }
   }
 }
+if {$step eq "slow"} {
+  dict for {inst_name masters} $swaps {
+    dict set swap_setup $inst_name [setup_through $inst_name]
+  }
+}
 write_swaps
 
 set after [figures]
@@ -285,5 +398,5 @@ set out [open $report_file w]
 puts $out "eco mode $mode corner $corner setup_margin_ps $margin_ps hold_margin_ps $hold_margin_ps"
 puts $out "before $before"
 puts $out "after $after"
-puts $out "swaps [dict size $swaps]"
+puts $out "swaps [dict size $swaps] guarded [dict size $protect]"
 close $out

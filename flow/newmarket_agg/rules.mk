@@ -270,17 +270,26 @@ route-newmarket_agg: cts-newmarket_agg
 # LVT cell has its RVT twin's outline, pins and obstructions, so a swap
 # moves no cell and no wire: a slow session swaps the RVT logic cells of
 # each worst path short of the margin to LVT, and a fast session swaps back
-# those on the shortest path of any hold miss. The final report, the GDS
-# and sign-off then read both flavours.
+# those on the shortest path of any hold miss. Between the two, a guard
+# session swaps back the cells of the port paths that flat timing reads
+# closest to a hold miss in shift and keeps them in their flavour, and the
+# slow session runs again; the guard and the ports are the routing step's
+# (post_drt.tcl). The partitions' scan_clk delay stages go to SLVT. The
+# final report, the GDS and sign-off then read the three flavours.
 AGG_TOP_ECO_SETUP_MARGIN_PS = 10
 AGG_TOP_ECO_HOLD_MARGIN_PS = 0
-AGG_TOP_FINAL_VT = RVT LVT
+AGG_TOP_ECO_PORT_GUARD_PS = 50
+AGG_TOP_ECO_GUARD_SETUP_PS = 30
+AGG_TOP_ECO_PORTS = isp_ready cfg_req cfg_write cfg_addr* cfg_wdata* scan_en scan_in*
+AGG_TOP_FINAL_VT = RVT LVT SLVT
 agg_top_eco_vt = $(AGG_TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/eco_vt.tcl \
-    RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_CORNER=$(1) ECO_IN=$(2) ECO_OUT=$(3) \
+    RUN_LOG_NAME_STEM=5_4_eco_$(4) ECO_CORNER=$(1) ECO_IN=$(2) ECO_OUT=$(3) \
+    ECO_PORT_GUARD_PS=$(AGG_TOP_ECO_PORT_GUARD_PS) ECO_PORTS="$(AGG_TOP_ECO_PORTS)" ECO_GUARD_SETUP_PS=$(AGG_TOP_ECO_GUARD_SETUP_PS) \
+    ECO_PROTECT=$(AGG_TOP_REPORTS)/eco_vt_protect.txt \
     ECO_SETUP_MARGIN_PS=$(AGG_TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(AGG_TOP_ECO_HOLD_MARGIN_PS) \
     ECO_SWAPS=$(AGG_TOP_REPORTS)/eco_vt_swaps.txt ECO_SPEF=$(AGG_TOP_RESULTS)/5_4_eco.spef \
-    ECO_REPORT=$(AGG_TOP_REPORTS)/eco_vt_$(1).rpt > /dev/null && \
-  $(if $(filter extract,$(1)),true,sed "s/^/final-newmarket_agg: threshold swaps: /" $(AGG_TOP_REPORTS)/eco_vt_$(1).rpt) &&
+    ECO_REPORT=$(AGG_TOP_REPORTS)/eco_vt_$(4).rpt > /dev/null && \
+  $(if $(filter extract,$(1)),true,sed "s/^/final-newmarket_agg: threshold swaps: $(4): /" $(AGG_TOP_REPORTS)/eco_vt_$(4).rpt) &&
 
 # Threshold swaps, fill, final report and GDS, merged with the partition's GDS
 final-newmarket_agg: route-newmarket_agg
@@ -289,9 +298,11 @@ final-newmarket_agg: route-newmarket_agg
 	@$(STAGE) final-newmarket_agg $(AGG_TOP_STAMPS)/final $(AGG_TOP_RESULTS)/6_final.gds $(AGG_TOP_FINAL_INPUTS) \
 	  $(CURDIR)/build/flow/agg_lane/results/asap7/agg_lane/base/6_final.gds -- \
 	  bash -c 'rm -f $(AGG_TOP_RESULTS)/6_* $(AGG_TOP_RESULTS)/5_4_eco* $(AGG_TOP_REPORTS)/eco_vt_* && \
-	    $(call agg_top_eco_vt,extract,$(AGG_TOP_RESULTS)/5_route.odb,-) \
-	    $(call agg_top_eco_vt,slow,$(AGG_TOP_RESULTS)/5_route.odb,$(AGG_TOP_RESULTS)/5_4_eco_slow.odb) \
-	    $(call agg_top_eco_vt,fast,$(AGG_TOP_RESULTS)/5_4_eco_slow.odb,$(AGG_TOP_RESULTS)/5_4_eco.odb) \
+	    $(call agg_top_eco_vt,extract,$(AGG_TOP_RESULTS)/5_route.odb,-,extract) \
+	    $(call agg_top_eco_vt,slow,$(AGG_TOP_RESULTS)/5_route.odb,$(AGG_TOP_RESULTS)/5_4_eco_slow.odb,slow) \
+	    $(call agg_top_eco_vt,guard,$(AGG_TOP_RESULTS)/5_4_eco_slow.odb,$(AGG_TOP_RESULTS)/5_4_eco_guard.odb,guard) \
+	    $(call agg_top_eco_vt,slow,$(AGG_TOP_RESULTS)/5_4_eco_guard.odb,$(AGG_TOP_RESULTS)/5_4_eco_slow2.odb,slow2) \
+	    $(call agg_top_eco_vt,fast,$(AGG_TOP_RESULTS)/5_4_eco_slow2.odb,$(AGG_TOP_RESULTS)/5_4_eco.odb,fast) \
 	    cp $(AGG_TOP_RESULTS)/5_4_eco.odb $(AGG_TOP_RESULTS)/6_1_fill.odb && \
 	    $(AGG_TOP_BACKEND_ORFS) ASAP7_USE_VT="$(AGG_TOP_FINAL_VT)" do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	    $(call agg_top_timing,final,$(AGG_TOP_RESULTS)/6_final.odb,hs,slow,$(AGG_TOP_RESULTS)/6_final.spef,ASAP7_USE_VT="$(AGG_TOP_FINAL_VT)") true'
