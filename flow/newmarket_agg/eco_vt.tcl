@@ -19,7 +19,7 @@
 #         through it (the isp_ready paths' first cells serve the longest
 #         paths into the ISP stage as well, and stay). The guard is the routing step's (post_drt.tcl): flat
 #         timing counts these ports' budgets from the mean arrival over both
-#         levels' registers and reads their hold about 38 ps below sign-off
+#         levels' registers and reads their hold about 34 ps below sign-off
 #         at the slow corner in shift (eco_hold.tcl). In the seventh pass
 #         (run newmarket_agg_signoff_6) the setup swaps sped the isp_ready
 #         paths into the ISP stage by more than 26 ps, and flat timing read hold
