@@ -155,3 +155,18 @@ newmarket_agg_signoff_6,eco_vt_hs_slow,16.0,0.0,15.1,,,
 newmarket_agg_signoff_6,eco_vt_hs_fast,198.5,0.0,3.3,,,
 newmarket_agg_signoff_6,final_hs_slow,16.0,0.0,-14.0,,,
 newmarket_agg_signoff_6,signoff_hs,16.0,0.0,3.3,,0,4968
+newmarket_agg_signoff_7,droute_pass0,,,,,21775,
+newmarket_agg_signoff_7,droute_pass1,,,,,4040,
+newmarket_agg_signoff_7,droute_pass2,,,,,3459,
+newmarket_agg_signoff_7,droute_pass3,,,,,204,
+newmarket_agg_signoff_7,droute_pass4,,,,,1,
+newmarket_agg_signoff_7,droute_pass5,,,,,1,
+newmarket_agg_signoff_7,droute_pass6,,,,,0,
+newmarket_agg_signoff_7,eco_hold_droute_pass0,,,,,190,
+newmarket_agg_signoff_7,eco_hold_droute_pass1,,,,,5,
+newmarket_agg_signoff_7,eco_hold_droute_pass2,,,,,1,
+newmarket_agg_signoff_7,eco_hold_droute_pass3,,,,,0,
+newmarket_agg_signoff_7,eco_vt_hs_slow,9.8,0.0,15.1,,,
+newmarket_agg_signoff_7,eco_vt_hs_fast,186.7,0.0,3.3,,,
+newmarket_agg_signoff_7,final_hs_slow,16.0,0.0,-8.3,,,
+newmarket_agg_signoff_7,signoff_hs,9.8,0.0,3.3,,0,4969
