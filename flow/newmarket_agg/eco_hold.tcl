@@ -15,7 +15,7 @@
 #         at the slow corner the partitions' lane-tree registers come first
 #         in shift (680 ps against the top's 764 in the seventh pass, run
 #         newmarket_agg_signoff_6), so flat timing read the port paths'
-#         hold 37.6 ps below sign-off's there (isp_ready into
+#         hold about 34 ps below sign-off's there (isp_ready into
 #         u_stage.isp_stream_id[1]: +23.8 ps timed as sign-off times the
 #         top, -10.4 ps flat).
 #         The guard keeps that difference and a margin on every port path,

@@ -43,7 +43,7 @@ set ::env(ECO_CELL_COST_PS) 50
 set ::env(ECO_SETUP_GUARD_PS) 20
 
 # Port paths in shift at the slow corner keep the guard of hold that flat
-# timing's mean arrival asks for (37.6 ps below sign-off's reading in the
+# timing's mean arrival asks for (34 ps below sign-off's reading in the
 # seventh pass, see eco_hold.tcl), with a margin; an HB1xp67 gives about
 # 25 ps there. The PHY inputs are left out: their budget counts from the
 # lane registers in sign-off and flat timing alike.
