@@ -25,7 +25,9 @@
 #         fast corner (about ECO_FAST_CELL_PS each) or ECO_PORT_GUARD_PS at
 #         the slow one (about ECO_SLOW_CELL_PS each), as far as its setup
 #         slack at the slow corner in HS keeps ECO_SETUP_GUARD_PS after
-#         ECO_CELL_COST_PS a cell; the cells go in ECO_EDITS as
+#         ECO_CELL_COST_PS a cell; an endpoint listed only by the ports
+#         session counts ECO_PORT_CELL_COST_PS a cell against
+#         ECO_PORT_SETUP_GUARD_PS instead. The cells go in ECO_EDITS as
 #         {pin count}, the rest is listed as left.
 # The wires of the routed top are the same in every session, and the
 # platform has one set of extraction rules, so the first session writes the
@@ -172,8 +174,10 @@ if {$task eq "list"} {
   # Delay cells, as far as slow-corner setup allows
   set cell_ps [dict create fast [setting ECO_FAST_CELL_PS] slow [setting ECO_SLOW_CELL_PS]]
   set target_ps [dict create fast $margin_ps slow [setting ECO_PORT_GUARD_PS]]
-  set cost_ps [setting ECO_CELL_COST_PS]
-  set guard_ps [setting ECO_SETUP_GUARD_PS]
+  set cell_cost_ps [setting ECO_CELL_COST_PS]
+  set cell_guard_ps [setting ECO_SETUP_GUARD_PS]
+  set port_cost_ps [setting ECO_PORT_CELL_COST_PS]
+  set port_guard_ps [setting ECO_PORT_SETUP_GUARD_PS]
   set out [open [setting ECO_EDITS] w]
   dict for {name corners} $misses {
     set pin [pin_named $name]
@@ -186,13 +190,20 @@ if {$task eq "list"} {
       set wanted [expr {max($wanted, $need)}]
       lappend seen [format "%.1f ps at the %s corner" $slack $miss_corner]
     }
+    if {[dict keys $corners] eq {slow}} {
+      set cost_ps $port_cost_ps
+      set guard_ps $port_guard_ps
+    } else {
+      set cost_ps $cell_cost_ps
+      set guard_ps $cell_guard_ps
+    }
     set allowed [expr {max(0, int(floor(($room - $guard_ps) / double($cost_ps))))}]
     set cells [expr {min($wanted, $allowed, 10)}]
     if {$cells > 0} {
       puts $out [list $name $cells]
     }
-    puts [format "eco_hold: %s: hold %s, setup %s ps at the slow corner: %d of %d cells" \
-      $name [join $seen {, }] $setup $cells $wanted]
+    puts [format "eco_hold: %s: hold %s, setup %s ps at the slow corner: %d of %d cells at %s ps each" \
+      $name [join $seen {, }] $setup $cells $wanted $cost_ps]
   }
   close $out
 }

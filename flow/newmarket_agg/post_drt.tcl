@@ -49,6 +49,20 @@ set ::env(ECO_SETUP_GUARD_PS) 20
 # lane registers in sign-off and flat timing alike.
 set ::env(ECO_PORT_GUARD_PS) 50
 set ::env(ECO_SLOW_CELL_PS) 25
+
+# A port endpoint listed only at the slow corner counts its cell's own
+# delay against HS setup at the slow corner there, with no guard of its
+# own: in the eighth pass (run newmarket_agg_signoff_7) the HB1xp67 cells
+# on port paths added 28 to 37 ps of late delay at SS (one on a long wire
+# 82 ps), and an HB1xp67's LVT twin, which the final stage may swap in,
+# about 8 ps less; the final stage's setup sessions keep a margin of their
+# own (rules.mk). Under the general cost of 50 ps with the 20 ps guard, the
+# nine u_counters.update_* registers and u_stage.skid_valid behind
+# isp_ready (31 to 47 ps of setup here, hold 31 to 44 ps as sign-off times
+# the top, about 38 ps less flat) got no cell, and flat timing read -8.1 ps
+# of hold in shift at SS there.
+set ::env(ECO_PORT_CELL_COST_PS) 30
+set ::env(ECO_PORT_SETUP_GUARD_PS) 0
 set ::env(ECO_PORTS) {isp_ready cfg_req cfg_write cfg_addr* cfg_wdata* scan_en scan_in*}
 
 set eco_script [file join [file dirname [file normalize [info script]]] eco_hold.tcl]
