@@ -362,6 +362,48 @@ if {$step eq "slow"} {
       break
     }
   }
+  # An endpoint that still misses setup takes the guard's cells of its worst
+  # path too, one at a time from the endpoint back, until it has 2 ps (the
+  # slow sessions' parasitics and sign-off's gave the same worst setup in
+  # the eighth pass, 9.8 ps): sign-off's setup comes before the guard's margin for
+  # flat timing, and the cells nearest the endpoint are shared by the
+  # fewest port paths. In the ninth pass's first final stage (commit
+  # 7c49dc8) the guard kept isp_ready's input buffer and first gate in RVT,
+  # since the new delay cells behind isp_ready had left the first slow
+  # session no reason to swap them, and the second slow session ended at
+  # -1.4 ps of setup at u_stage.isp_data[0] with no other cell on that path
+  # to swap. On a copy of the eighth pass's routed top with the same delay
+  # cells, all ten guard's cells of the two missing paths in LVT at once
+  # gave +14.3 ps of setup there, and flat timing in shift at the slow
+  # corner read -6.6 ps of hold at 22 ISP-stage endpoints.
+  set miss_ps 2
+  set miss_swapped 0
+  foreach entry [report_endpoints max $miss_ps] {
+    set name [lindex $entry 0]
+    set slack [get_property [pin_named $name] slack_max]
+    foreach inst_name [lreverse [path_instances max $name]] {
+      if {$slack >= $miss_ps} {
+        break
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [dict exists $swaps $inst_name] || ![dict exists $protect $inst_name]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base] || [string match HB* $base]} {
+        continue
+      }
+      if {[$db findMaster ${base}_ASAP7_75t_L] eq "NULL" || [llength [get_lib_cells -quiet ${base}_ASAP7_75t_L]] == 0} {
+        continue
+      }
+      swap_to $inst_name ${base}_ASAP7_75t_L
+      dict set swaps $inst_name [list $master ${base}_ASAP7_75t_L]
+      incr miss_swapped
+      set slack [get_property [pin_named $name] slack_max]
+      puts [format "eco: %s short of setup; the guard's %s swapped to LVT: %.1f ps" $name $inst_name $slack]
+    }
+  }
+  puts "eco: $miss_swapped of the guard's cells swapped to LVT for endpoints under $miss_ps ps; [figures]"
 } elseif {$step eq "fast"} {
   # Swap back the cells on the shortest path of each hold miss
   for {set pass 1} {$pass <= 10} {incr pass} {
