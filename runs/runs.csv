@@ -170,3 +170,18 @@ newmarket_agg_signoff_7,eco_vt_hs_slow,9.8,0.0,15.1,,,
 newmarket_agg_signoff_7,eco_vt_hs_fast,186.7,0.0,3.3,,,
 newmarket_agg_signoff_7,final_hs_slow,16.0,0.0,-8.3,,,
 newmarket_agg_signoff_7,signoff_hs,9.8,0.0,3.3,,0,4969
+newmarket_agg_signoff_8,droute_pass0,,,,,21775,
+newmarket_agg_signoff_8,droute_pass1,,,,,4040,
+newmarket_agg_signoff_8,droute_pass2,,,,,3459,
+newmarket_agg_signoff_8,droute_pass3,,,,,204,
+newmarket_agg_signoff_8,droute_pass4,,,,,1,
+newmarket_agg_signoff_8,droute_pass5,,,,,1,
+newmarket_agg_signoff_8,droute_pass6,,,,,0,
+newmarket_agg_signoff_8,eco_hold_droute_pass0,,,,,225,
+newmarket_agg_signoff_8,eco_hold_droute_pass1,,,,,15,
+newmarket_agg_signoff_8,eco_hold_droute_pass2,,,,,1,
+newmarket_agg_signoff_8,eco_hold_droute_pass3,,,,,0,
+newmarket_agg_signoff_8,eco_vt_hs_slow,2.4,0.0,15.1,,,
+newmarket_agg_signoff_8,eco_vt_hs_fast,185.0,0.0,3.1,,,
+newmarket_agg_signoff_8,final_hs_slow,16.0,0.0,15.1,,,
+newmarket_agg_signoff_8,signoff_hs,2.4,0.0,3.1,,0,4970

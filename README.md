@@ -9,22 +9,23 @@ OpenROAD-flow-scripts as two levels: the lane partition `agg_lane`, hardened
 once and placed four times, and the top `newmarket_agg`. The core clock runs
 at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
-![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (eighth pass)](runs/newmarket_agg.png)
+![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (ninth pass)](runs/newmarket_agg.png)
 
-**Eighth pass, commit a5858f3 (run newmarket_agg_signoff_7).** The lane
+**Ninth pass, commit ba84dfa (run newmarket_agg_signoff_8).** The lane
 partition is signed off (SIGNOFF PASS, 28 checks). The top reads SIGNOFF
 OPEN: everything that fails stands on a pending row, and every such row
 is a `tool:` row or the record row, so it is still not signed off. Its setup
 and hold meet in HS and LS at every corner, and in shift everywhere but
-the partitions' lane-tree chain ends (setup +9.8 ps at SS in HS, hold
-+15.1 ps at SS and +3.3 ps at FF on sign-off's extraction), closed on the
-routed wires: 40 HB1xp67 cells at 35 endpoints, added inside the
+the partitions' lane-tree chain ends (setup +2.4 ps at SS in HS, hold
++15.1 ps at SS and +3.1 ps at FF on sign-off's extraction), closed on the
+routed wires: 52 HB1xp67 cells at 47 endpoints, added inside the
 detailed-routing step, whose router then ran again to a clean end, among
 them the port paths that flat timing reads closest to a hold miss in
-shift; and 140 threshold swaps, which keep every cell's outline, pins and
-wires (106 RVT cells to LVT on setup paths, 34 cells that carry `scan_clk`
-to the partitions to SLVT). What stays open at the top is on `tool:` rows
-and the record row:
+shift; and 160 threshold swaps, which keep every cell's outline, pins and
+wires (126 RVT cells to LVT on setup paths, 34 cells that carry `scan_clk`
+to the partitions to SLVT). All 12 own checks pass, flat timing over both
+levels among them. What stays open at the top is on `tool:` rows and the
+record row:
 
 - In shift, sign-off times the partitions by their HS view, which relates
   the lane-tree chain ends to the lane clocks, and its port-budget check
@@ -34,25 +35,27 @@ and the record row:
   row, which waits for a top that passes.
 
 The pass is `make signoff` in a clean checkout whose build folder was empty
-at its start (runs/newmarket_agg_signoff_7.rst says which commit each
-stage ran at): started at 1682523 and, 53 minutes in, stopped once and
-started again at a5858f3, when the top's route stage had run 1.5 min; the
-stages before it (the partition's flow and the top's synthesis to clock
-tree) were up to date by their stage hashes, and every later stage ran at
-a5858f3. Detailed routing ran to the router's own end twice: 2 h 7 min to
-a clean first route, then the post-route hold step, 46 min with the
-router's second run, both on 14 threads; the whole `make signoff` took
-4 h 39 min. The hand-off views were written from this pass and read back,
-and the pin-order check passed at all 390 pins.
+at its start (runs/newmarket_agg_signoff_8.rst says which commit each
+stage ran at): started at 1a6e1a7, the checkout moved to 7c49dc8 (the
+top's route-stage scripts) before the top's route stage began, and after
+the final stage at 7c49dc8 left -1.4 ps of setup, `make signoff` was
+stopped during the top's sign-off and started again at ba84dfa in the
+same build folder; every stage up to the route stage was up to date by
+its stage hash, and the final stage, the sign-offs and the own checks ran
+at ba84dfa. Detailed routing ran to the router's own end twice: about
+2 h 7 min to a clean first route, then the post-route hold step, 46 min
+with the router's second run, both on 14 threads. The whole run took 5 h
+2 min, 18 min of it stopped between the two starts; a `make signoff` that
+runs straight through takes about 4 h 40 min. The hand-off views were
+written from this pass and read back (18 views), and the pin-order check
+passed at all 390 pins on its layout.
 
-Own checks: 11 of 12 pass, among them the flat clock check (core skew
+Own checks: 12 of 12 pass, among them the flat clock check (core skew
 96.7 ps, insertion 585.0 ps at SS), both scan-shift checks and the rate
-switches on both final netlists. Flat timing over both levels meets in HS and
-LS at SS, TT and FF (setup +16.0 ps, hold +2.7 ps at FF) and in shift at
-TT and FF (the seventh pass's two misses inside the partitions at FF are
-closed), and fails in shift at SS at 10 endpoints (-8.1 ps, `isp_ready`
-into the ISP-port counters against the flat mean of `scan_clk`'s arrival;
-the seventh pass: 31 endpoints, -10.4 ps).
+switches on both final netlists. Flat timing over both levels meets in
+every mode at SS, TT and FF (worst hold +2.7 ps at FF in HS and LS; in
+shift +16.6 ps at SS, +15.2 ps at TT and +4.3 ps at FF, where the eighth
+pass read -8.1 ps at ten `isp_ready` paths at SS).
 
 Release 1.0 (commit ed26521, runs/newmarket_agg_signoff_5.rst) is the last
 release; its top read SIGNOFF FAIL with setup -17.3 ps and the scan link's
@@ -64,34 +67,34 @@ failing test, recorded in `runs/` with the change.
 
 ## Targets and results
 
-Figures are from the eighth pass, commit a5858f3
-(runs/newmarket_agg_signoff_7.rst), unless another run is named. Timing
+Figures are from the ninth pass, commit ba84dfa
+(runs/newmarket_agg_signoff_8.rst), unless another run is named. Timing
 includes 5% derates and 3% setup uncertainty; sign-off figures are on
 extracted parasitics at every corner.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition size | about 23,000 cells | 22,320 cells at 22 contexts (synthesis count); 20,947 in sign-off's count | synthesis count, 9bb4975; lane sign-off in the eighth pass |
-| Top's own size | about 15,000 cells | 19,051 cells | top sign-off in the eighth pass |
+| Partition size | about 23,000 cells | 22,320 cells at 22 contexts (synthesis count); 20,947 in sign-off's count | synthesis count, 9bb4975; lane sign-off in the ninth pass |
+| Top's own size | about 15,000 cells | 19,051 cells | top sign-off in the ninth pass |
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
 | Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2, 92,043 um2 | sign-off goals in the eighth pass |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off); top met in HS and LS at SS, TT and FF (setup +9.8 ps at SS, hold +3.3 ps at FF) and in shift but for the partitions' lane-tree chain ends, which sign-off times with the HS view (`tool:` rows); release 1.0: setup -17.3 ps, hold -28.8 ps | lane and top sign-off in the eighth pass |
-| Lane clock insertion, skew | 350 ps, 80 ps | at most 299.1 ps, 25.8 ps (flat, SS) | check-clocks in the eighth pass |
-| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.0 ps, 96.7 ps (fifth pass: 597.1 ps, 110.1 ps) | check-clocks in the eighth pass |
-| Clock-pin slew at typical | 60 ps | top 46.0 ps (fifth pass: 71.1 ps at 10 pins); partition met (sign-off) | top and lane sign-off in the eighth pass |
-| SLVT share | at most 28% | partition 0%; top 0.1% (34 SLVT cells, the post-route swaps of its `scan_clk` delay stages to the partitions; 106 LVT cells) | check-vt in the eighth pass |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% (VDD) | lane and top sign-off in the eighth pass |
-| Power in HS, sustained workload (TT) | reported | partition 24.0 mW; whole hub 141.3 mW, 135.6 mW of it in the macros (partitions and SRAMs, each SRAM taken as 2 mW) | lane and top sign-off in the eighth pass |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: routing, DRC and LVS shorts pass; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane and top sign-off, check-wells, eighth pass |
+| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2, 92,043 um2 | sign-off goals in the ninth pass |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off); top met in HS and LS at SS, TT and FF (setup +2.4 ps at SS, hold +3.1 ps at FF) and in shift but for the partitions' lane-tree chain ends, which sign-off times with the HS view (`tool:` rows); release 1.0: setup -17.3 ps, hold -28.8 ps | lane and top sign-off in the ninth pass |
+| Lane clock insertion, skew | 350 ps, 80 ps | at most 299.1 ps, 25.8 ps (flat, SS) | check-clocks in the ninth pass |
+| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.0 ps, 96.7 ps (fifth pass: 597.1 ps, 110.1 ps) | check-clocks in the ninth pass |
+| Clock-pin slew at typical | 60 ps | top 46.0 ps (fifth pass: 71.1 ps at 10 pins); partition met (sign-off) | top and lane sign-off in the ninth pass |
+| SLVT share | at most 28% | partition 0%; top 0.1% (34 SLVT cells, the post-route swaps of its `scan_clk` delay stages to the partitions; 126 LVT cells) | check-vt in the ninth pass |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% (VDD) | lane and top sign-off in the ninth pass |
+| Power in HS, sustained workload (TT) | reported | partition 24.0 mW; whole hub 141.3 mW, 135.6 mW of it in the macros (partitions and SRAMs, each SRAM taken as 2 mW) | lane and top sign-off in the ninth pass |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: routing, DRC and LVS shorts pass; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane and top sign-off, check-wells, ninth pass |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane and top sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane and top sign-off (bench) |
-| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125), at the glitch-free and test muxes, on the RTL and on both final netlists at zero delay (Verilator takes no SDF) | check-switch and check-switch-netlist in the release 1.0 run; both pass in the eighth pass |
+| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125), at the glitch-free and test muxes, on the RTL and on both final netlists at zero delay (Verilator takes no SDF) | check-switch and check-switch-netlist in the release 1.0 run; both pass in the ninth pass |
 | Rate switch: streams flow again | within two superframes | met in ten switches on the RTL and on both final netlists | bench rate_switch, check-switch-netlist |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 27 of 30, 19 of 20 (with the extra bench of directed cases); the survivors are listed in runs/newmarket_agg_signoff_4.rst | lane and top sign-off in the eighth pass |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.6% and 99.5% | lane and top sign-off in the eighth pass |
-| Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state in the eighth pass |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 27 of 30, 19 of 20 (with the extra bench of directed cases); the survivors are listed in runs/newmarket_agg_signoff_4.rst | lane and top sign-off in the ninth pass |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.6% and 99.5% | lane and top sign-off in the ninth pass |
+| Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state in the ninth pass |
 
 What is closed: the specification, interface, review table and integration
 guide; the RTL of both levels at full size, frozen; the reference model and
@@ -103,25 +106,24 @@ skew, insertion and clock-pin slew within their limits), its power grid,
 detailed routing to the router's own end with no violation, DRC, routing
 and LVS shorts; the top's setup and hold on the routed wires, by delay cells
 inside the routing step and threshold swaps in the final stage; the
-hand-off views (written from the eighth pass and read back) and the
-pin-order tables, which the eighth pass's final layout matches at all 390
+hand-off views (written from the ninth pass and read back) and the
+pin-order tables, which the ninth pass's final layout matches at all 390
 pins.
 
 What is open: the `tool:` items, and with them SIGNOFF PASS at the top and
-its record row; flat timing in shift at SS, at ten `isp_ready` paths into
-the ISP-port counters, whose HS setup at SS leaves less room than the
-routing step's delay-cell estimate asks for (runs/newmarket_agg_eco_3.rst).
+its record row. Setup at SS in HS has 2.4 ps to spare, at `isp_ready` into
+`u_counters.update_context[2]`, where the routing step's delay cell for
+flat shift hold sits.
 
-Eighth pass, top steps:
+Ninth pass, top steps:
 
 | Step | Time | Result |
 |---|---|---|
-| Clock tree | 4 min (before the restart; up to date after it) | 744 gated leaves of BUFx12, 4 port branches |
-| Global route and five repair rounds | 6 min | no overflow; setup +15.9 ps, hold +14.7 ps at SS on global-route parasitics |
-| Detailed route, 14 threads | 2 h 6 min 37 s | 21,775, 4,040, 3,459, 204, 1, 1, 0 violations by pass |
-| Hold on the routed wires, and detailed route again | 45 min 37 s | 40 HB1xp67 at 35 endpoints; 190, 5, 1, 0 violations by pass |
-| Final stage | 5 min 20 s | 140 threshold swaps; setup -17.3 to +9.8 ps at SS; GDS, SPEF |
-| Sign-off | 23 min 33 s | SIGNOFF OPEN, 25 passed, every open item on a `tool:` or the record row |
+| Global route and five repair rounds | 6 min | no overflow |
+| Detailed route, 14 threads | about 2 h 7 min | 21,775, 4,040, 3,459, 204, 1, 1, 0 violations by pass |
+| Hold on the routed wires, and detailed route again | 46 min | 52 HB1xp67 at 47 endpoints; 225, 15, 1, 0 violations by pass |
+| Final stage (at ba84dfa) | 5 min 10 s | 160 threshold swaps; setup -17.3 to +2.4 ps at SS, hold +3.1 ps at FF; GDS, SPEF |
+| Sign-off, own checks alongside | 28 min 57 s | SIGNOFF OPEN, 25 passed, every open item on a `tool:` or the record row; 12 of 12 own checks |
 
 ## Using the repository
 
