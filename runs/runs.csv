@@ -185,3 +185,5 @@ newmarket_agg_signoff_8,eco_vt_hs_slow,2.4,0.0,15.1,,,
 newmarket_agg_signoff_8,eco_vt_hs_fast,185.0,0.0,3.1,,,
 newmarket_agg_signoff_8,final_hs_slow,16.0,0.0,15.1,,,
 newmarket_agg_signoff_8,signoff_hs,2.4,0.0,3.1,,0,4970
+newmarket_agg_route_5_a,droute_pass0,,,,,21775,
+newmarket_agg_route_5_c,droute_pass0,,,,,21799,
