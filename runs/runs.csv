@@ -187,3 +187,18 @@ newmarket_agg_signoff_8,final_hs_slow,16.0,0.0,15.1,,,
 newmarket_agg_signoff_8,signoff_hs,2.4,0.0,3.1,,0,4970
 newmarket_agg_route_5_a,droute_pass0,,,,,21775,
 newmarket_agg_route_5_c,droute_pass0,,,,,21799,
+newmarket_agg_signoff_9,droute_pass0,,,,,21775,
+newmarket_agg_signoff_9,droute_pass1,,,,,4040,
+newmarket_agg_signoff_9,droute_pass2,,,,,3459,
+newmarket_agg_signoff_9,droute_pass3,,,,,204,
+newmarket_agg_signoff_9,droute_pass4,,,,,1,
+newmarket_agg_signoff_9,droute_pass5,,,,,1,
+newmarket_agg_signoff_9,droute_pass6,,,,,0,
+newmarket_agg_signoff_9,eco_hold_droute_pass0,,,,,225,
+newmarket_agg_signoff_9,eco_hold_droute_pass1,,,,,15,
+newmarket_agg_signoff_9,eco_hold_droute_pass2,,,,,1,
+newmarket_agg_signoff_9,eco_hold_droute_pass3,,,,,0,
+newmarket_agg_signoff_9,eco_vt_hs_slow,2.4,0.0,15.1,,,
+newmarket_agg_signoff_9,eco_vt_hs_fast,185.0,0.0,3.1,,,
+newmarket_agg_signoff_9,final_hs_slow,16.0,0.0,15.1,,,
+newmarket_agg_signoff_9,signoff_hs,2.4,0.0,3.1,,0,4970

@@ -9,9 +9,9 @@ OpenROAD-flow-scripts as two levels: the lane partition `agg_lane`, hardened
 once and placed four times, and the top `newmarket_agg`. The core clock runs
 at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
-![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (ninth pass)](runs/newmarket_agg.png)
+![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (tenth pass)](runs/newmarket_agg.png)
 
-**Ninth pass, commit ba84dfa (run newmarket_agg_signoff_8).** The lane
+**Tenth pass, commit 3ad45ce (run newmarket_agg_signoff_9).** The lane
 partition is signed off (SIGNOFF PASS, 28 checks). The top reads SIGNOFF
 OPEN: everything that fails stands on a pending row, and every such row
 is a `tool:` row or the record row, so it is still not signed off. Its setup
@@ -34,21 +34,16 @@ record row:
 - LVS wells (a `tool:` row; `make check-wells` stands in) and the record
   row, which waits for a top that passes.
 
-The pass is `make signoff` in a clean checkout whose build folder was empty
-at its start (runs/newmarket_agg_signoff_8.rst says which commit each
-stage ran at): started at 1a6e1a7, the checkout moved to 7c49dc8 (the
-top's route-stage scripts) before the top's route stage began, and after
-the final stage at 7c49dc8 left -1.4 ps of setup, `make signoff` was
-stopped during the top's sign-off and started again at ba84dfa in the
-same build folder; every stage up to the route stage was up to date by
-its stage hash, and the final stage, the sign-offs and the own checks ran
-at ba84dfa. Detailed routing ran to the router's own end twice: about
-2 h 7 min to a clean first route, then the post-route hold step, 46 min
-with the router's second run, both on 14 threads. The whole run took 5 h
-2 min, 18 min of it stopped between the two starts; a `make signoff` that
-runs straight through takes about 4 h 40 min. The hand-off views were
-written from this pass and read back (18 views), and the pin-order check
-passed at all 390 pins on its layout.
+The pass is one `make signoff`, straight through, in a clean clone of
+3ad45ce whose build folder was empty at its start, 16:49 to 21:20 UTC:
+4 h 31 min (runs/newmarket_agg_signoff_9.rst). Its flow files are those
+of the ninth pass's final stage and sign-off (commit ba84dfa), and every
+sign-off figure of both levels came out as the ninth pass's. Detailed
+routing ran to the router's own end twice: 2 h 6 min 35 s to a clean
+first route, then the post-route hold step, 45 min 44 s with the router's
+second run, both on 14 threads. The hand-off views were written from this
+pass and read back (18 views), and the pin-order check passed at all 390
+pins on its layout.
 
 Own checks: 12 of 12 pass, among them the flat clock check (core skew
 96.7 ps, insertion 585.0 ps at SS), both scan-shift checks and the rate
@@ -67,34 +62,34 @@ failing test, recorded in `runs/` with the change.
 
 ## Targets and results
 
-Figures are from the ninth pass, commit ba84dfa
-(runs/newmarket_agg_signoff_8.rst), unless another run is named. Timing
+Figures are from the tenth pass, commit 3ad45ce
+(runs/newmarket_agg_signoff_9.rst), unless another run is named. Timing
 includes 5% derates and 3% setup uncertainty; sign-off figures are on
 extracted parasitics at every corner.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition size | about 23,000 cells | 22,320 cells at 22 contexts (synthesis count); 20,947 in sign-off's count | synthesis count, 9bb4975; lane sign-off in the ninth pass |
-| Top's own size | about 15,000 cells | 19,051 cells | top sign-off in the ninth pass |
+| Partition size | about 23,000 cells | 22,320 cells at 22 contexts (synthesis count); 20,947 in sign-off's count | synthesis count, 9bb4975; lane sign-off in the tenth pass |
+| Top's own size | about 15,000 cells | 19,051 cells | top sign-off in the tenth pass |
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
 | Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2, 92,043 um2 | sign-off goals in the ninth pass |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off); top met in HS and LS at SS, TT and FF (setup +2.4 ps at SS, hold +3.1 ps at FF) and in shift but for the partitions' lane-tree chain ends, which sign-off times with the HS view (`tool:` rows); release 1.0: setup -17.3 ps, hold -28.8 ps | lane and top sign-off in the ninth pass |
-| Lane clock insertion, skew | 350 ps, 80 ps | at most 299.1 ps, 25.8 ps (flat, SS) | check-clocks in the ninth pass |
-| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.0 ps, 96.7 ps (fifth pass: 597.1 ps, 110.1 ps) | check-clocks in the ninth pass |
-| Clock-pin slew at typical | 60 ps | top 46.0 ps (fifth pass: 71.1 ps at 10 pins); partition met (sign-off) | top and lane sign-off in the ninth pass |
-| SLVT share | at most 28% | partition 0%; top 0.1% (34 SLVT cells, the post-route swaps of its `scan_clk` delay stages to the partitions; 126 LVT cells) | check-vt in the ninth pass |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% (VDD) | lane and top sign-off in the ninth pass |
-| Power in HS, sustained workload (TT) | reported | partition 24.0 mW; whole hub 141.3 mW, 135.6 mW of it in the macros (partitions and SRAMs, each SRAM taken as 2 mW) | lane and top sign-off in the ninth pass |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: routing, DRC and LVS shorts pass; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane and top sign-off, check-wells, ninth pass |
+| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2, 92,043 um2 | sign-off goals in the tenth pass |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off); top met in HS and LS at SS, TT and FF (setup +2.4 ps at SS, hold +3.1 ps at FF) and in shift but for the partitions' lane-tree chain ends, which sign-off times with the HS view (`tool:` rows); release 1.0: setup -17.3 ps, hold -28.8 ps | lane and top sign-off in the tenth pass |
+| Lane clock insertion, skew | 350 ps, 80 ps | at most 299.1 ps, 25.8 ps (flat, SS) | check-clocks in the tenth pass |
+| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.0 ps, 96.7 ps (fifth pass: 597.1 ps, 110.1 ps) | check-clocks in the tenth pass |
+| Clock-pin slew at typical | 60 ps | top 46.0 ps (fifth pass: 71.1 ps at 10 pins); partition met (sign-off) | top and lane sign-off in the tenth pass |
+| SLVT share | at most 28% | partition 0%; top 0.1% (34 SLVT cells, the post-route swaps of its `scan_clk` delay stages to the partitions; 126 LVT cells) | check-vt in the tenth pass |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% (VDD) | lane and top sign-off in the tenth pass |
+| Power in HS, sustained workload (TT) | reported | partition 24.0 mW; whole hub 141.3 mW, 135.6 mW of it in the macros (partitions and SRAMs, each SRAM taken as 2 mW) | lane and top sign-off in the tenth pass |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: routing, DRC and LVS shorts pass; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane and top sign-off, check-wells, tenth pass |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane and top sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane and top sign-off (bench) |
-| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125), at the glitch-free and test muxes, on the RTL and on both final netlists at zero delay (Verilator takes no SDF) | check-switch and check-switch-netlist in the release 1.0 run; both pass in the ninth pass |
+| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125), at the glitch-free and test muxes, on the RTL and on both final netlists at zero delay (Verilator takes no SDF) | check-switch and check-switch-netlist in the release 1.0 run; both pass in the tenth pass |
 | Rate switch: streams flow again | within two superframes | met in ten switches on the RTL and on both final netlists | bench rate_switch, check-switch-netlist |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 27 of 30, 19 of 20 (with the extra bench of directed cases); the survivors are listed in runs/newmarket_agg_signoff_4.rst | lane and top sign-off in the ninth pass |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.6% and 99.5% | lane and top sign-off in the ninth pass |
-| Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state in the ninth pass |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 27 of 30, 19 of 20 (with the extra bench of directed cases); the survivors are listed in runs/newmarket_agg_signoff_4.rst | lane and top sign-off in the tenth pass |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.6% and 99.5% | lane and top sign-off in the tenth pass |
+| Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state in the tenth pass |
 
 What is closed: the specification, interface, review table and integration
 guide; the RTL of both levels at full size, frozen; the reference model and
@@ -106,24 +101,29 @@ skew, insertion and clock-pin slew within their limits), its power grid,
 detailed routing to the router's own end with no violation, DRC, routing
 and LVS shorts; the top's setup and hold on the routed wires, by delay cells
 inside the routing step and threshold swaps in the final stage; the
-hand-off views (written from the ninth pass and read back) and the
-pin-order tables, which the ninth pass's final layout matches at all 390
+hand-off views (written from the tenth pass and read back) and the
+pin-order tables, which the tenth pass's final layout matches at all 390
 pins.
 
 What is open: the `tool:` items, and with them SIGNOFF PASS at the top and
 its record row. Setup at SS in HS has 2.4 ps to spare, at `isp_ready` into
 `u_counters.update_context[2]`, where the routing step's delay cell for
-flat shift hold sits.
+flat shift hold sits. The first detailed route takes about 2 h 7 min on
+14 threads, not the hour that is the aim: each run of the router costs
+its first two passes, 21 to 35 min each whatever is left to fix, so the
+post-route hold step's second run costs 43 min, and the first route's
+passes 2 and 3 cost 52 min for the 4,040 violations that pass 1 leaves
+(runs/newmarket_agg_route_5.rst).
 
-Ninth pass, top steps:
+Tenth pass, top steps:
 
 | Step | Time | Result |
 |---|---|---|
-| Global route and five repair rounds | 6 min | no overflow |
-| Detailed route, 14 threads | about 2 h 7 min | 21,775, 4,040, 3,459, 204, 1, 1, 0 violations by pass |
-| Hold on the routed wires, and detailed route again | 46 min | 52 HB1xp67 at 47 endpoints; 225, 15, 1, 0 violations by pass |
-| Final stage (at ba84dfa) | 5 min 10 s | 160 threshold swaps; setup -17.3 to +2.4 ps at SS, hold +3.1 ps at FF; GDS, SPEF |
-| Sign-off, own checks alongside | 28 min 57 s | SIGNOFF OPEN, 25 passed, every open item on a `tool:` or the record row; 12 of 12 own checks |
+| Synthesis to global route, five repair rounds | 16 min | no overflow |
+| Detailed route, 14 threads | 2 h 6 min 35 s | 21,775, 4,040, 3,459, 204, 1, 1, 0 violations by pass |
+| Hold on the routed wires, and detailed route again | 45 min 44 s | 52 HB1xp67 at 47 endpoints; 225, 15, 1, 0 violations by pass |
+| Final stage | 5 min | 160 threshold swaps; setup -17.3 to +2.4 ps at SS, hold +3.1 ps at FF; GDS, SPEF |
+| Sign-off, own checks alongside | 24 min 7 s (own checks 28 min 31 s) | SIGNOFF OPEN, 25 passed, every open item on a `tool:` or the record row; 12 of 12 own checks |
 
 ## Using the repository
 
