@@ -202,3 +202,8 @@ newmarket_agg_signoff_9,eco_vt_hs_slow,2.4,0.0,15.1,,,
 newmarket_agg_signoff_9,eco_vt_hs_fast,185.0,0.0,3.1,,,
 newmarket_agg_signoff_9,final_hs_slow,16.0,0.0,15.1,,,
 newmarket_agg_signoff_9,signoff_hs,2.4,0.0,3.1,,0,4970
+newmarket_agg_route_6_a,droute_pass0,,,,,21775,
+newmarket_agg_route_6_a,droute_pass1,,,,,4040,
+newmarket_agg_route_6_density,grt_repair1_hs_slow,-34.4,-840.9,-0.8,,,
+newmarket_agg_route_6_density,droute_pass0,,,,,19173,
+newmarket_agg_route_6_padding,droute_pass0,,,,,16541,

@@ -113,7 +113,12 @@ flat shift hold sits. The first detailed route takes about 2 h 7 min on
 its first two passes, 21 to 35 min each whatever is left to fix, so the
 post-route hold step's second run costs 43 min, and the first route's
 passes 2 and 3 cost 52 min for the 4,040 violations that pass 1 leaves
-(runs/newmarket_agg_route_5.rst).
+(runs/newmarket_agg_route_5.rst). Those passes spend most of their time in
+the stream counters' register array in the east leg, where 85% of pass 1's
+markers lie; spreading it (a placement density of 0.45, or cell padding)
+saved at most about a sixth of pass 0's CPU and cost setup, so neither is in
+the flow, and the cause inside the array is not found yet
+(runs/newmarket_agg_route_6.rst).
 
 Tenth pass, top steps:
 
