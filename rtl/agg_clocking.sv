@@ -12,7 +12,8 @@ module agg_clocking (
   output logic core_clk,
   output logic core_reset_n,
   output logic register_clk,
-  output logic register_reset_n
+  output logic register_reset_n,
+  output logic register_core_reset_n
 );
 
   logic core_source_clk;
@@ -59,6 +60,16 @@ module agg_clocking (
     .rst_in_n(cfg_rst_n),
     .scan_mode(scan_mode),
     .rst_out_n(register_reset_n)
+  );
+
+  // Core reset as the register port sees it, asserted at once
+  reset_sync #(
+    .STAGES(3)
+  ) u_core_reset_register_sync (
+    .clk(register_clk),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(register_core_reset_n)
   );
 
 endmodule

@@ -56,6 +56,7 @@ module agg_lane
   logic                    slot_deliver;
   logic                    delivering;
   logic                    loss;
+  logic                    lock_loss;
   logic                    in_sync;
   logic                    crc_match;
 
@@ -157,6 +158,7 @@ module agg_lane
     .slot_deliver(slot_deliver),
     .delivering(delivering),
     .loss(loss),
+    .lock_loss(lock_loss),
     .in_sync(in_sync)
   );
 
@@ -193,6 +195,7 @@ module agg_lane
     .slot_deliver(slot_deliver),
     .delivering(delivering),
     .loss(loss),
+    .lock_loss(lock_loss),
     .crc_match(crc_match),
     .entry_valid(entry_valid),
     .entry_data(entry_data),

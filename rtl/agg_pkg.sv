@@ -12,6 +12,30 @@ package agg_pkg;
   localparam logic [30:0] SCRAMBLER_SEED = 31'h7FFF_FFFF;
   localparam logic [15:0] CRC_INIT = 16'hFFFF;
 
+  // Slot CRC-16 over one word, bit 31 first
+  function automatic logic [15:0] crc_step(input logic [15:0] crc_in, input logic [31:0] data);
+    logic [15:0] value;
+    logic        feedback;
+    value = crc_in;
+    for (int i = 31; i >= 0; i--) begin
+      feedback = value[15] ^ data[i];
+      value = {value[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+    end
+    return value;
+  endfunction
+
+  // Keystream word from the scrambler state, and the next state in [30:0]
+  function automatic logic [31:0] next_keystream(input logic [30:0] state_in);
+    logic [30:0] lfsr;
+    logic [31:0] bits;
+    lfsr = state_in;
+    for (int i = 31; i >= 0; i--) begin
+      bits[i] = lfsr[30] ^ lfsr[27];
+      lfsr = {lfsr[29:0], bits[i]};
+    end
+    return bits;
+  endfunction
+
   // Elastic buffer entry kinds
   localparam logic [1:0] KIND_PAYLOAD = 2'd0;
   localparam logic [1:0] KIND_IDLE = 2'd1;

@@ -4,6 +4,7 @@ module agg_reg_port (
   // Register port, cfg domain
   input  logic        register_clk,
   input  logic        register_reset_n,
+  input  logic        register_core_reset_n,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [15:0] cfg_addr,
@@ -30,9 +31,16 @@ module agg_reg_port (
   logic [15:2] held_addr;
   logic [31:0] held_wdata;
   logic        take;
+  logic        done;
 
   // Take a request once the previous handshake has returned to zero
   assign take = cfg_req && !cfg_ack && !request && !acknowledge_seen;
+
+  // An acknowledge that arrives during a core reset belongs to an access the
+  // reset has undone, so it is ignored and the request stays up to be served
+  // again. The reset is at least 40 ns, long enough for that acknowledge to
+  // fall before the register side's copy of the reset is released.
+  assign done = request && acknowledge_seen && register_core_reset_n;
 
   always_ff @(posedge register_clk) begin
     if (!register_reset_n) begin
@@ -41,10 +49,10 @@ module agg_reg_port (
     end else begin
       if (take) begin
         request <= 1'b1;
-      end else if (request && acknowledge_seen) begin
+      end else if (done) begin
         request <= 1'b0;
       end
-      if (request && acknowledge_seen) begin
+      if (done) begin
         cfg_ack <= 1'b1;
       end else if (!cfg_req) begin
         cfg_ack <= 1'b0;
@@ -64,7 +72,7 @@ module agg_reg_port (
 
   // Read data is stable while the core acknowledge is seen
   always_ff @(posedge register_clk) begin
-    if (request && acknowledge_seen) begin
+    if (done) begin
       cfg_rdata <= response_rdata;
     end
   end

@@ -13,17 +13,6 @@ module lane_crc
 
   logic [15:0] crc;
 
-  function automatic logic [15:0] crc_step(input logic [15:0] crc_in, input logic [31:0] data);
-    logic [15:0] value;
-    logic        feedback;
-    value = crc_in;
-    for (int i = 31; i >= 0; i--) begin
-      feedback = value[15] ^ data[i];
-      value = {value[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
-    end
-    return value;
-  endfunction
-
   // Restart at the header, then cover every payload word
   always_ff @(posedge clk) begin
     if (hold) begin

@@ -39,6 +39,7 @@ module lane_front
   output logic                    slot_deliver,
   output logic                    delivering,
   output logic                    loss,
+  output logic                    lock_loss,
   output logic                    in_sync
 );
 
@@ -55,6 +56,14 @@ module lane_front
     AT_PAYLOAD,
     AT_TRAILER
   } position_t;
+
+  typedef enum logic [1:0] {
+    CHECK_HEADER,
+    CHECK_PAYLOAD,
+    CHECK_TRAILER
+  } check_phase_t;
+
+  localparam int CHECKS = 2;
 
   logic [31:0] data_in;
   logic        lock;
@@ -82,17 +91,26 @@ module lane_front
   logic [20:0] entry;
   logic [5:0]  word_slot;
   logic        header_bad;
+  logic        go;
+  logic        hunting;
+  logic        compare;
+  logic        start;
+  logic        pass;
+  logic [30:0] pass_scrambler;
+  logic        free_index;
 
-  function automatic logic [31:0] next_keystream(input logic [30:0] state_in);
-    logic [30:0] lfsr;
-    logic [31:0] bits;
-    lfsr = state_in;
-    for (int i = 31; i >= 0; i--) begin
-      bits[i] = lfsr[30] ^ lfsr[27];
-      lfsr = {lfsr[29:0], bits[i]};
-    end
-    return bits;
-  endfunction
+  check_phase_t      check_phase [CHECKS];
+  logic [CHECKS-1:0] check_busy;
+  logic [7:0]        check_count [CHECKS];
+  logic [7:0]        check_length [CHECKS];
+  logic [30:0]       check_scrambler [CHECKS];
+  logic [31:0]       check_keystream [CHECKS];
+  logic [31:0]       check_word [CHECKS];
+  logic [15:0]       check_crc [CHECKS];
+  logic [CHECKS-1:0] check_last;
+  logic [CHECKS-1:0] check_pass;
+  logic [CHECKS-1:0] check_fail;
+  logic [CHECKS-1:0] check_left;
 
   // Synchronize lock and sync enable
   sync_bit u_lock_sync (
@@ -117,14 +135,14 @@ module lane_front
   end
 
   // Place the incoming word
-  assign active = state == CHECK || state == SYNC;
+  assign active = state == SYNC;
   assign is_sync_word = data_in == SYNC_WORD;
   assign at_sync = active && position == AT_SYNC;
   assign at_header = active && position == AT_HEADER;
   assign at_payload = active && position == AT_PAYLOAD;
   assign at_trailer = active && position == AT_TRAILER;
   assign at_last = at_payload && (count == slot_length || slot_length == 8'd0);
-  assign sync_found = (state == HUNT || at_sync) && is_sync_word;
+  assign sync_found = at_sync && is_sync_word;
   assign sync_missing = at_sync && !is_sync_word;
 
   // Descramble everything after the sync word
@@ -133,6 +151,8 @@ module lane_front
   always_ff @(posedge clk) begin
     if (hold || sync_found) begin
       scrambler <= SCRAMBLER_SEED;
+    end else if (pass) begin
+      scrambler <= pass_scrambler;
     end else begin
       scrambler <= keystream[30:0];
     end
@@ -147,6 +167,9 @@ module lane_front
     end else if (sync_found) begin
       position <= AT_HEADER;
       slot <= '0;
+    end else if (pass) begin
+      position <= AT_HEADER;
+      slot <= 6'd1;
     end else if (at_header) begin
       position <= AT_PAYLOAD;
       count <= 8'd1;
@@ -167,11 +190,12 @@ module lane_front
   end
 
   // Prefetch the next slot's entry, leaving the other cycles to register accesses
-  assign prefetch = sync_found || (at_header && slot != 6'(SLOTS - 1));
+  // A check reads slot 0's entry as it starts, and a passing check slot 1's
+  assign prefetch = sync_found || start || pass || (at_header && slot != 6'(SLOTS - 1));
   assign access_grant = access_request && !prefetch;
   assign sched_enable = prefetch || access_request;
   assign sched_write = !prefetch && access_request && access_write;
-  assign sched_addr = prefetch ? (sync_found ? 6'd0 : slot + 6'd1) : access_slot;
+  assign sched_addr = !prefetch ? access_slot : pass ? 6'd1 : (sync_found || start) ? 6'd0 : slot + 6'd1;
   assign sched_wdata = access_wdata;
 
   always_ff @(posedge clk) begin
@@ -227,33 +251,101 @@ module lane_front
     end
   end
 
-  // Hunt for sync and hold lock
-  assign header_bad = word_header && word[5:0] != word_slot;
+  // Check sync candidates
+  // A payload word can read as the sync word, so every word is compared while
+  // a check runs, and up to two candidates are checked side by side. Each
+  // check descrambles slot 0 with its own keystream and CRC.
+  assign go = lock && enable;
+  assign hunting = state == HUNT || state == CHECK;
 
   always_comb begin
+    for (int i = 0; i < CHECKS; i++) begin
+      check_keystream[i] = next_keystream(check_scrambler[i]);
+      check_word[i] = data_in ^ check_keystream[i];
+      check_last[i] = check_count[i] == check_length[i] || check_length[i] == 8'd0;
+      check_pass[i] = check_busy[i] && check_phase[i] == CHECK_TRAILER
+                      && check_word[i][15:0] == check_crc[i];
+      check_fail[i] = check_busy[i]
+                      && ((check_phase[i] == CHECK_HEADER && check_word[i][5:0] != 6'd0)
+                          || (check_phase[i] == CHECK_TRAILER && check_word[i][15:0] != check_crc[i]));
+      check_left[i] = check_busy[i] && !check_fail[i];
+    end
+  end
+
+  assign pass = go && hunting && |check_pass;
+  assign pass_scrambler = check_pass[0] ? check_keystream[0][30:0] : check_keystream[1][30:0];
+
+  // Compare the word after a bad header in SYNC too
+  assign header_bad = word_header && word[5:0] != word_slot;
+  assign compare = go && !pass && (hunting || (state == SYNC && header_bad));
+  assign start = compare && is_sync_word && !(&check_left);
+  assign free_index = check_left[0];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CHECKS; i++) begin
+      if (hold || !compare) begin
+        check_busy[i] <= 1'b0;
+        check_phase[i] <= CHECK_HEADER;
+      end else if (start && free_index == 1'(i)) begin
+        check_busy[i] <= 1'b1;
+        check_phase[i] <= CHECK_HEADER;
+      end else if (check_fail[i]) begin
+        check_busy[i] <= 1'b0;
+      end else if (check_busy[i]) begin
+        case (check_phase[i])
+          CHECK_HEADER: check_phase[i] <= CHECK_PAYLOAD;
+          CHECK_PAYLOAD: if (check_last[i]) check_phase[i] <= CHECK_TRAILER;
+          default: check_phase[i] <= CHECK_HEADER;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CHECKS; i++) begin
+      if (hold) begin
+        check_scrambler[i] <= SCRAMBLER_SEED;
+        check_count[i] <= '0;
+        check_length[i] <= '0;
+        check_crc[i] <= CRC_INIT;
+      end else if (start && free_index == 1'(i)) begin
+        check_scrambler[i] <= SCRAMBLER_SEED;
+      end else if (check_busy[i]) begin
+        check_scrambler[i] <= check_keystream[i][30:0];
+        if (check_phase[i] == CHECK_HEADER) begin
+          check_length[i] <= entry[7:0];
+          check_count[i] <= 8'd1;
+          check_crc[i] <= crc_step(CRC_INIT, check_word[i]);
+        end else if (check_phase[i] == CHECK_PAYLOAD) begin
+          check_count[i] <= check_count[i] + 8'd1;
+          check_crc[i] <= crc_step(check_crc[i], check_word[i]);
+        end
+      end
+    end
+  end
+
+  // Hold lock
+  always_comb begin
     state_next = state;
-    if (!lock || !enable) begin
+    if (!go) begin
       state_next = IDLE;
     end else begin
       case (state)
         IDLE: begin
           state_next = HUNT;
         end
-        HUNT: begin
-          if (sync_found) begin
-            state_next = CHECK;
-          end
-        end
-        CHECK: begin
-          if (header_bad || (word_trailer && !crc_match)) begin
-            state_next = HUNT;
-          end else if (word_trailer) begin
+        HUNT, CHECK: begin
+          if (pass) begin
             state_next = SYNC;
+          end else if (start || |check_left) begin
+            state_next = CHECK;
+          end else begin
+            state_next = HUNT;
           end
         end
         SYNC: begin
           if (header_bad || sync_missing) begin
-            state_next = HUNT;
+            state_next = start ? CHECK : HUNT;
           end
         end
         default: begin
@@ -275,5 +367,6 @@ module lane_front
 
   assign delivering = state == SYNC;
   assign loss = state == SYNC && state_next != SYNC;
+  assign lock_loss = loss && !lock;
 
 endmodule

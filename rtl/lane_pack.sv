@@ -19,6 +19,7 @@ module lane_pack
   input  logic                    slot_deliver,
   input  logic                    delivering,
   input  logic                    loss,
+  input  logic                    lock_loss,
   input  logic                    crc_match,
 
   // Entry to the elastic buffer
@@ -89,8 +90,10 @@ module lane_pack
   assign flush = open && !slot_reserved && context_valid && (word[8] || word[9]);
   assign payload_step = slot_open && word_payload && !word_last && !loss;
   assign last_step = slot_open && word_last && !loss;
-  assign trailer_step = slot_open && word_trailer;
-  assign cut = slot_open && loss && !word_trailer && !slot_reserved;
+  // A trailer sampled with lock low is discarded, while one seen as sync
+  // enable clears was sampled with lock high and completes
+  assign trailer_step = slot_open && word_trailer && !lock_loss;
+  assign cut = slot_open && loss && !trailer_step && !slot_reserved;
 
   assign word_flags = word_first ? start_flags : 2'b00;
   assign crc_error = !crc_match;

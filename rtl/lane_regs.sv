@@ -73,16 +73,18 @@ module lane_regs
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       request <= 1'b0;
-      write <= 1'b0;
-      addr <= '0;
-      wdata <= '0;
     end else begin
       request <= reg_req;
-      if (reg_req) begin
-        write <= reg_write;
-        addr <= reg_addr;
-        wdata <= reg_wdata;
-      end
+    end
+  end
+
+  // The rx side reads these fields until its copy of the request falls, which
+  // can be after a core reset, so they have no reset
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
+      write <= reg_write;
+      addr <= reg_addr;
+      wdata <= reg_wdata;
     end
   end
 

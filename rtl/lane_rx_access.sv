@@ -33,6 +33,8 @@ module lane_rx_access
   logic waiting;
   logic sched_read;
   logic index_taken;
+  logic answer_sched;
+  logic answer_drops;
   logic [CONTEXT_BITS-1:0] drop_index;
 
   sync_bit u_request_sync (
@@ -64,22 +66,30 @@ module lane_rx_access
     end
   end
 
+  assign answer_sched = !hold && sched_read;
+  assign answer_drops = !hold && waiting && index_taken && !request_sched && !drop_busy;
+
   always_ff @(posedge clk) begin
     if (hold) begin
       sched_read <= 1'b0;
       ack <= 1'b0;
-      result <= '0;
     end else begin
       sched_read <= sched_request && sched_grant;
-      if (sched_read) begin
+      if (answer_sched || answer_drops) begin
         ack <= 1'b1;
-        result <= {11'd0, sched_rdata};
-      end else if (waiting && index_taken && !request_sched && !drop_busy) begin
-        ack <= 1'b1;
-        result <= drop_value;
       end else if (!request_seen) begin
         ack <= 1'b0;
       end
+    end
+  end
+
+  // The core side can see the answer before it sees an rx reset that follows,
+  // so the result has no reset and stands until the next answer
+  always_ff @(posedge clk) begin
+    if (answer_sched) begin
+      result <= {11'd0, sched_rdata};
+    end else if (answer_drops) begin
+      result <= drop_value;
     end
   end
 

@@ -60,6 +60,7 @@ module newmarket_agg
   logic core_reset_n;
   logic register_clk;
   logic register_reset_n;
+  logic register_core_reset_n;
 
   // Clocks and reset release
   agg_clocking u_clocking (
@@ -74,7 +75,8 @@ module newmarket_agg
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
     .register_clk(register_clk),
-    .register_reset_n(register_reset_n)
+    .register_reset_n(register_reset_n),
+    .register_core_reset_n(register_core_reset_n)
   );
 
   // Top chains are stitched after synthesis
@@ -245,6 +247,7 @@ module newmarket_agg
   agg_reg_port u_reg_port (
     .register_clk(register_clk),
     .register_reset_n(register_reset_n),
+    .register_core_reset_n(register_core_reset_n),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),

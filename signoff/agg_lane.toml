@@ -82,13 +82,13 @@ reason = "sync enable into the lane, and the SYNC state back to LANE_STATUS, bot
 scheme = "qualified"
 from = ["u_regs.addr", "u_regs.wdata", "u_regs.rx_request_write"]
 to = ["u_sched.u_macro", "u_rx_access.result", "u_rx_access.ack", "u_rx_access.sched_read", "u_rx_access.drop_select"]
-reason = "schedule and drop counter access fields, held by the register handshake and taken only once the request is seen"
+reason = "schedule and drop counter access fields, held by the register handshake and taken only once the request is seen; they have no reset, so a core reset alone leaves them as they are until the rx side has seen its request fall"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_access.result"]
 to = ["u_regs.reg_rdata"]
-reason = "access result, held until the core side sees the acknowledge"
+reason = "access result, loaded only when the rx side answers and without a reset, so it stands until the next answer, which needs a new request, whether the core side then sees the acknowledge or the rx reset first"
 
 # PHY lock and reset
 [[crossing]]

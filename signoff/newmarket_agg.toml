@@ -107,9 +107,9 @@ reason = "each input's enable is synchronized in its own clock and taken only on
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_clocking.u_core_reset_sync.stages", "u_clocking.u_core_clk_mux.g_stage[*].u_enable0", "u_clocking.u_core_clk_mux.g_stage[*].u_enable1"]
+to = ["u_clocking.u_core_reset_sync.stages", "u_clocking.u_core_reset_register_sync.stages", "u_clocking.u_core_clk_mux.g_stage[*].u_enable0", "u_clocking.u_core_clk_mux.g_stage[*].u_enable1"]
 modes = ["hs", "ls"]
-reason = "the core reset asserts at once and is released by the core reset synchronizer; the glitch-free mux loads its enables while it is low"
+reason = "the core reset asserts at once and is released by the core reset synchronizer, and by a second one on cfg_clk that keeps the register port from acknowledging during it; the glitch-free mux loads its enables while it is low"
 
 [[crossing]]
 scheme = "reset"
