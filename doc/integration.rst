@@ -53,9 +53,10 @@ A glitch-free mux enables one input only after it has disabled the other, so
 both inputs must run while it switches. You must therefore provide the
 following:
 
-- ``phyN_ref_clk`` runs whenever ``phyN_lock`` is low or changes. The lane
-  runs on it while lock is low, and the release of ``phyN_rst_n`` and the
-  accesses to the lane schedule and drop counters need the lane clock.
+- ``phyN_ref_clk`` runs whenever ``phyN_lock`` is low, and for at least 8 of
+  its cycles after ``phyN_lock`` rises. The lane runs on it while lock is
+  low, and the release of ``phyN_rst_n`` and the accesses to the lane
+  schedule and drop counters need the lane clock.
 - ``phyN_rx_clk`` runs whenever ``phyN_lock`` is high or changes, and for at
   least 8 cycles after ``phyN_lock`` falls.
 - Both core sources run while ``core_clk_sel`` changes.
@@ -148,8 +149,13 @@ each other in reset until both have seen it, and the register port withholds
 ``cfg_ack`` while ``core_rst_n`` is low and serves a request that is still
 held when the reset ends. While a lane's rx side is in reset its core side
 returns nothing, ``LANE_STATUS[3]`` reads 1, and accesses to ``LANE_SCHED_s``
-and ``LANE_DROPS_c`` complete at once with read data 0, the write dropped and
-``LANE_STATUS.rx_access_missed`` set.
+and reads of ``LANE_DROPS_c`` complete at once with read data 0 and
+``LANE_STATUS.rx_access_missed`` set. A write to ``LANE_SCHED_s`` may or may
+not have reached the table, so write it again.
+
+``core_rst_n`` also holds every lane's rx side in reset through the elastic
+buffer handshake, so its framing, half words and lost bits are cleared. The
+schedule table and ``LANE_DROPS_c`` keep their contents.
 
 At power-up, start ``cfg_clk``, the four ``phyN_ref_clk`` and the selected
 core source, set ``core_clk_sel``, and assert all resets for at least their
@@ -167,8 +173,9 @@ the multiplexer is reading before any lane delivers:
 1. Wait until ``LANE_STATUS[3]`` reads 0 on all four lanes.
 2. Write the 64 entries ``LANE_SCHED_s`` of each lane (Newmarket-AGG
    specification, Lane schedule). Then check that
-   ``LANE_STATUS.rx_access_missed`` is 0. If it is 1, a write was dropped, so
-   clear the bit through ``LANE_CLEAR`` and write the schedule again.
+   ``LANE_STATUS.rx_access_missed`` is 0. If it is 1, a write may have been
+   dropped, so clear the bit through ``LANE_CLEAR`` and write the schedule
+   again.
 3. Write ``STREAM_MAP_c`` for each context in use.
 4. Write all 256 entries ``OUT_SCHED_k``. They reach the inactive table.
 5. Write 1 to ``SCHED_SWAP``. Its ``cfg_ack`` rises only after the swap, at the
@@ -208,6 +215,8 @@ rules:
 - Each lane has 52 of the 256 slots (0.203 of them).
 - Two slots of one lane are never adjacent, counting the wrap from 255 to 0.
 - Two slots of one lane are at most 5 slots apart.
+- At a swap, slot 0 of the new table must not name the lane of slot 255 of
+  the old one.
 
 The standard schedule meets them in both modes. It is 52 groups that name
 lanes 0, 1, 2 and 3 in order. Groups 0 to 47 have a fifth, empty slot, and

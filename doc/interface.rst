@@ -90,6 +90,9 @@ registers ignore writes.
 Register map
 ------------
 
+Bits that the tables do not list read 0 and ignore writes. SCHED_SWAP and
+LANE_CLEAR read 0.
+
 Hub registers
 ~~~~~~~~~~~~~
 
@@ -129,8 +132,8 @@ Offset        Name           Type Reset      Fields
 
 ``c`` runs from 0 to ``CONTEXTS - 1``. LANE_DROPS reads and LANE_SCHED
 accesses are reached through a handshake into the lane clock domain and take
-about 17 core cycles in HS. A write to LANE_DROPS is ignored at once. While the
-lane's rx side is in reset, LANE_STATUS reads in-sync 0 and rx-in-reset 1.
+about 17 core cycles in HS. While the lane's rx side is in reset, LANE_STATUS
+reads in-sync 0 and rx-in-reset 1.
 
 Stream counters
 ~~~~~~~~~~~~~~~
@@ -148,18 +151,20 @@ Where requests meet
 ============================================== ==========================================================
 Case                                           Outcome
 ============================================== ==========================================================
-Lane schedule write while the lane reads it    The write uses a cycle in which the table is not read. It
-                                               takes effect at the slot's next prefetch after ``cfg_ack``.
-                                               A write acknowledged after that slot's prefetch takes effect
-                                               one superframe later.
+Lane schedule write while the lane reads it    The write uses a cycle in which the table is not read. A
+                                               prefetch between ``cfg_req`` and ``cfg_ack`` reads the old
+                                               or the new entry. Every prefetch after ``cfg_ack`` reads the
+                                               new one.
 Output schedule write around a swap            ``cfg_ack`` of the swap request rises only after the swap.
                                                Every later access reaches the new inactive table, so a write
                                                never reaches the table that is about to go live.
 Two swap requests in one output superframe     Impossible, since the first one's acknowledge waits for the
                                                swap.
-Access to a lane whose rx side is in reset     LANE_SCHED and LANE_DROPS complete at once with read data 0,
-                                               the write dropped and rx_access_missed set. Core-side lane
-                                               registers work normally.
+Access to a lane whose rx side is in reset     LANE_SCHED accesses and LANE_DROPS reads complete at once
+                                               with read data 0 and rx_access_missed set. A LANE_SCHED
+                                               write may or may not have reached the table, so write it
+                                               again. A LANE_DROPS write is ignored at once and never sets
+                                               rx_access_missed. Core-side lane registers work normally.
 Access during ``core_rst_n``                   ``cfg_ack`` stays 0. A request still high when the reset ends
                                                is served then.
 Access during ``cfg_rst_n``                    ``cfg_ack`` is 0 and no request is taken. An access already
@@ -170,7 +175,10 @@ Lanes contending for the bypass port           Entries leave in return order thr
 ISP stall                                      The staging FIFO fills, payload entries that meet it full
                                                are dropped and counted per lane, and the bypass port goes on.
 Counter read while it counts                   The value before or after the current cycle's increment;
-                                               the order is free.
+                                               the order is free. A read of ISP_WORDS or ISP_FRAMES waits
+                                               for a core cycle in which no ISP word moves, up to about
+                                               1,400 core cycles while a full staging FIFO drains and
+                                               every strobe returns a payload entry.
 ============================================== ==========================================================
 
 Partition ports (agg_lane)

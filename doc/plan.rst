@@ -86,8 +86,8 @@ at least two free cycles for a register access.
 
 Length and enable bits may be changed only while the lane's sync enable is 0.
 The lane hunts again when it is set. Context and reserved bits may change
-live. A change takes effect at the slot's next prefetch after the write has
-been acknowledged.
+live. A prefetch between ``cfg_req`` and ``cfg_ack`` reads the old or the new
+entry. Every prefetch after ``cfg_ack`` reads the new one.
 
 Sync hunt and lock
 ------------------
@@ -99,30 +99,42 @@ State   Behaviour
 ======= ===========================================================
 IDLE    sync enable is 0 or the PHY lock is low: nothing is written
 HUNT    each received word is compared with the sync word
-CHECK   slot 0 after a sync word is received and checked, not written
+CHECK   the slot 0 after a sync word is checked, not written
 SYNC    slots are delivered
 ======= ===========================================================
 
-From HUNT, a sync word moves the lane to CHECK. If slot 0 then has header
-index 0 and a good CRC, the lane moves to SYNC and delivers from slot 1 of
-that superframe, otherwise it returns to HUNT. Streams therefore flow again
-within two superframes of lock.
+From HUNT, a sync word starts a check of the slot 0 that follows it, and the
+lane is in CHECK while a check runs. A check passes when slot 0 has header
+index 0 and a good CRC. The lane then moves to SYNC and delivers from slot 1 of
+that superframe. A check fails at a header index other than 0 or at a bad CRC.
+
+Payload words are arbitrary, so one can read as the sync word. While checks
+run, every word is still compared with the sync word, and a match starts
+another check unless two others are still running after that word. A sync word
+seen during CHECK therefore gets its own check, and a false candidate that
+fails never costs the real sync word that came while it was checked. When the
+last check fails the lane returns to HUNT and compares the next word with the
+sync word. At most two checks run at once, so a sync word is missed only when
+two earlier candidates, each with a header index of 0, are both still being
+checked. Streams flow again within two superframes of lock.
 
 In SYNC, the lane loses sync (and returns to HUNT) when a header index differs
 from the slot counter, or when the word after slot 63's trailer is not the
-sync word. A CRC error alone does not lose sync. When lock falls or sync
-enable is cleared the lane goes to IDLE.
+sync word. The next word is then compared with the sync word. A CRC error
+alone does not lose sync. When lock falls or sync enable is cleared the lane
+goes to IDLE.
 
 Each good sync word in SYNC writes one idle entry to the elastic buffer.
 
 Lock or sync loss while a delivered slot is open (between its header and its
 trailer) closes the slot. Clearing sync enable in mid-slot counts as lock
 loss. ``phy_lock`` passes two lane-clock flops, and the word sampled with lock
-low and every word after it are discarded. Loss in a trailer cycle lets the
-trailer complete first. For a normal slot an abort entry of its context is
-written. Every context's half word and the reserved half word are dropped. A
-reserved slot cut this way ends without a marker, since the bypass port has no
-status bit.
+low and every word after it are discarded, a trailer among them. A trailer in
+the cycle where a cleared sync enable is seen was sampled with lock high, so it
+completes its slot first. For a normal slot an abort entry of its context is
+written. Any loss of lock or sync drops every context's half word and the
+reserved half word. A reserved slot cut this way ends without a marker, since
+the bypass port has no status bit.
 
 Packing
 -------
@@ -245,8 +257,9 @@ until then. ``HUB_STATUS.active_table`` shows the active table.
 Rule for a schedule. A lane delivers at most one entry per two rx words, which
 is 0.2 entries per core cycle in both modes. Each lane must be read at least at
 that rate plus 300 ppm, so 52 of the 256 slots (0.203) are given to each lane.
-Reads of one lane are never in adjacent slots and at most 5 slots apart. The
-standard schedule is 52 groups, each naming lanes 0, 1, 2, 3 in order:
+Reads of one lane are never in adjacent slots and at most 5 slots apart. At a
+swap, slot 0 of the new table must not name the lane of slot 255 of the old
+one. The standard schedule is 52 groups, each naming lanes 0, 1, 2, 3 in order:
 groups 0 to 47 have a fifth, empty slot and groups 48 to 51 have none. Four
 lanes then fill 208 of 256 slots (81%) of the strobes, and at most 80% of the
 ISP output slots, because some strobes return nothing.
@@ -275,7 +288,9 @@ and two tag banks. Even entries go to bank 0 and odd entries to bank 1.
 The ISP output register and a skid buffer follow it. ``isp_ready`` drives the
 output register's load enable and the skid buffer's state directly. The FIFO
 sees only the registered ready behind the skid buffer. With ``isp_ready`` held
-high the port moves one word per cycle.
+high the port moves one word per cycle. With ``isp_ready`` at 0 the port holds
+260 entries before it drops: the FIFO's 256 and four in its read pipeline, the
+skid buffer and the output register among them.
 
 Words leave in the order the multiplexer returned them, so the words of one
 stream stay in arrival order and the order between lanes is the schedule's.
@@ -345,8 +360,9 @@ Counter          Domain   Width      Counts
 lane words       core     32         32-bit words of payload and bypass entries
                                      popped, per context
 lane frames      core     32         entries with frame end popped, per context
-lane CRC errors  core     32         slot-end entries with error (CRC or cut),
-                                     per context
+lane CRC errors  core     32         slot-end entries with the error bit (a CRC
+                                     error or an entry lost to overflow), per
+                                     context. Abort entries are not counted.
 lane drops       rx       32         entries dropped at a full EB, per context
 staging drops    core     32         entries dropped at a full staging FIFO
 ISP words        core     32         32-bit words delivered, per lane and context
@@ -426,7 +442,9 @@ Rate switch
    PHYs change rate and lock again. The PHY must keep ``rx_clk`` running for at
    least 8 cycles after lock falls, ``ref_clk`` must change its period without
    a pulse shorter than the faster period's half, and both core sources must
-   run while ``core_clk_sel`` changes. Streams flow again within two superframes of lock.
+   run while ``core_clk_sel`` changes. ``ref_clk`` runs whenever lock is low,
+   and for at least 8 of its cycles after lock rises. Streams flow again within
+   two superframes of lock.
 
 Resets
 ------
@@ -434,7 +452,8 @@ Resets
 ========== ========== =========== =============================================
 Reset      Domain     Min. length Effect alone
 ========== ========== =========== =============================================
-core_rst_n core       40 ns       clears the top and every lane's core side
+core_rst_n core       40 ns       clears the top and every lane's core side,
+                                  holds every lane's rx side in reset
 cfg_rst_n  cfg        80 ns       clears the register port's cfg side
 phyN_rst_n lane N rx  40 ns       clears lane N's rx side
 ========== ========== =========== =============================================
@@ -455,16 +474,20 @@ Elastic buffer reset
    holds a reset request until the other side has seen it. Each side clears
    its pointers and stays in reset while its own request is held or the other
    side's request is seen, so neither side leaves reset until both have seen
-   it, and no pointer jumps in Gray code.
+   it, and no pointer jumps in Gray code. ``core_rst_n`` also holds every
+   lane's rx side in reset through this handshake, so its framing, half words
+   and lost bits are cleared. The schedule table and LANE_DROPS keep their
+   contents.
 
 What others see
    While a lane's rx side is in reset, its core side returns nothing. A
-   register access that needs the rx side (schedule table and rx drop
-   counters) completes at once with read data 0, the write dropped and the
-   sticky bit ``LANE_STATUS.rx_access_missed`` set. While ``core_rst_n`` is
-   low the register port withholds ``cfg_ack``, and a request that is held
-   high is served after the reset ends. While ``cfg_rst_n`` is low,
-   ``cfg_ack`` is 0 and no request is taken.
+   register access that needs the rx side (a schedule table access or a drop
+   counter read) completes at once with read data 0 and the sticky bit
+   ``LANE_STATUS.rx_access_missed`` set. A schedule write may or may not
+   have reached the table, so write it again. While ``core_rst_n`` is low
+   the register port withholds ``cfg_ack``, and a request that is held high
+   is served after the reset ends. While ``cfg_rst_n`` is low, ``cfg_ack``
+   is 0 and no request is taken.
 
 Physical plan
 -------------
