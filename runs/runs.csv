@@ -207,3 +207,6 @@ newmarket_agg_route_6_a,droute_pass1,,,,,4040,
 newmarket_agg_route_6_density,grt_repair1_hs_slow,-34.4,-840.9,-0.8,,,
 newmarket_agg_route_6_density,droute_pass0,,,,,19173,
 newmarket_agg_route_6_padding,droute_pass0,,,,,16541,
+newmarket_agg_route_7_lattice,grt_repair1_hs_slow,-10.4,,,,,
+newmarket_agg_route_7_lattice,grt_repair5_hs_slow,-8.2,,,,,
+newmarket_agg_route_7_lattice,grt_gate_hs,17.3,,-4.0,,,

@@ -117,8 +117,12 @@ passes 2 and 3 cost 52 min for the 4,040 violations that pass 1 leaves
 the stream counters' register array in the east leg, where 85% of pass 1's
 markers lie; spreading it (a placement density of 0.45, or cell padding)
 saved at most about a sixth of pass 0's CPU and cost setup, so neither is in
-the flow, and the cause inside the array is not found yet
-(runs/newmarket_agg_route_6.rst).
+the flow (runs/newmarket_agg_route_6.rst). A router worker there costs about
+10 s against 3 s in the partition: it holds some 38 clock nets, because each
+of the 88 counter pairs' gated clocks spans the array while placement gathers
+the registers by bit, and a lattice of rows per pair shortens those clocks by
+42% but lengthens the data nets and costs 8 ps of setup at global route
+(runs/newmarket_agg_route_7.rst).
 
 Tenth pass, top steps:
 
