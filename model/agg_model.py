@@ -7,8 +7,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from line_format import self_test  # noqa: E402
-from lane_model import sched_fields, KIND_PAYLOAD  # noqa: E402
+from line_format import self_test, SYNC_WORD, SLOTS, KEYSTREAM  # noqa: E402
+from lane_model import sched_fields, run_lane, KIND_PAYLOAD, SYNC  # noqa: E402
 from scenario import (  # noqa: E402
     Scenario, LineFlags, entry_value, standard_schedule, sparse_schedule,
     read_contexts, lane_sched, lane_ctrl, lane_status, lane_clear, lane_drops,
@@ -877,6 +877,181 @@ def read_marks(name, mode, seed, contexts):
     return sc
 
 
+def hunt_table(rng, contexts):
+    used = rng.sample(range(contexts), 4)
+    table = [entry_value(3, rng.choice(used[:3])) for _ in range(64)]
+    table[0] = entry_value(4, rng.choice(used[:3]))
+    # Slot 63 has a context of its own, since a placed trailer brings its
+    # own line flags
+    table[63] = entry_value(6, used[3])
+    return table
+
+
+def index_zero_word(rng):
+    """A line word whose index bits read 0 on a freshly loaded keystream."""
+    return (rng.getrandbits(32) & ~0x3F) | (KEYSTREAM[0] & 0x3F)
+
+
+def hunt_after_lock(sc, label, line, superframes=7):
+    """Lock rises just after a sync word and sync enable follows, with the
+    same line words placed in every superframe. Returns the word at which the
+    lane must reach SYNC: the trailer of the next superframe's slot 0."""
+    stim = sc.lanes[0]
+    sc.phase(label)
+    stim.filler(20, 0)
+    first = stim.superframe(line=line)
+    stim.drop_lock(first["sync"], 1)
+    frames = [first]
+    for number in range(superframes):
+        frames.append(stim.superframe(line=line, close=number == superframes - 1))
+    stim.lead_out()
+
+    sc.op("start", 1)
+    issue = first["sync"] + 8
+    deadline = first["headers"][56]
+    sc.op("wait_word", 0, issue)
+    sc.sync_enable(0, 1, (issue, deadline))
+    sc.op("before", 0, deadline)
+    sc.op("wait_word", 0, frames[2]["sync"])
+    sc.read(lane_status(0), 0x3, 0x3)
+    sc.op("wait_hold", 1)
+    sc.sync_enable(0, 0)
+    sc.op("drain", 200)
+    return frames[1]["headers"][0] + sched_fields(stim.tx_table[0])[0] + 1
+
+
+def check_hunts(stim, due):
+    """Each run must reach SYNC once, at its due word, and keep it."""
+    syncs = [word for word, state in stim.model().history if state == "SYNC"]
+    if syncs != due:
+        raise AssertionError("lane %d reaches SYNC at words %s, due at %s"
+                             % (stim.lane, syncs, due))
+
+
+def hunt_case(name, mode, seed, contexts, runs):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3)
+    sc.setup(standard_schedule(rng), {0: hunt_table(rng, contexts)})
+    sc.sync_enable(0, 0)
+    due = [hunt_after_lock(sc, label, line) for label, line in runs(rng)]
+    check_hunts(sc.lanes[0], due)
+    finish(sc)
+    return sc
+
+
+# The last payload word of slot 63 reads as the sync word
+def false_sync_tail(name, mode, seed, contexts):
+    return hunt_case(name, mode, seed, contexts,
+                     lambda rng: [("tail", {(63, 6): SYNC_WORD})])
+
+
+# A false sync word whose next word reads as slot 0's header, so that its
+# check runs over the real sync word
+def false_sync_header(name, mode, seed, contexts):
+    return hunt_case(name, mode, seed, contexts, lambda rng: [
+        ("header", {(63, 3): SYNC_WORD, (63, 4): index_zero_word(rng)})])
+
+
+# The sync pattern inside the real slot 0, with an index 0 after it, then as
+# slot 63's trailer
+def false_sync_places(name, mode, seed, contexts):
+    return hunt_case(name, mode, seed, contexts, lambda rng: [
+        ("slot 0", {(0, 2): SYNC_WORD, (0, 3): index_zero_word(rng)}),
+        ("trailer", {(63, 7): SYNC_WORD})])
+
+
+# Held writes cut by core_rst_n before their acknowledge
+def core_reset_request(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3)
+    tables = {lane: plain_table(rng, rng.sample(range(contexts), 4), length=3)
+              for lane in range(4)}
+    sc.setup(standard_schedule(rng), tables)
+    sc.phase("traffic")
+    sc.op("start", ALL_LANES)
+    traffic(sc, range(4), 2)
+    sc.op("wait_hold", ALL_LANES)
+    finish(sc)
+
+    # The write reaches the core before the reset, so only a write served
+    # again after it leaves HUB_CTRL.run at 1
+    for length in (40, 50, 60):
+        sc.phase("reset %d ns" % length)
+        for delay in range(15, 40):
+            sc.op("reset_request", delay, HUB_CTRL, 1, length)
+            sc.read(HUB_CTRL, 1, 1)
+    return sc
+
+
+def lane_after(stim, word):
+    """The lane model after the words before a word, with early events."""
+    events = {}
+    for low, _, event in stim.events:
+        events.setdefault(low, []).append(event)
+    return run_lane(stim.scenario.contexts, [None] * SLOTS, stim.words[:word],
+                    events)
+
+
+# Lock falls at the rx edge that presents a trailer, normal and reserved slots
+def trailer_lock_loss(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    # Lines never end, so a slot's last word waits in its context or pairs
+    sc.flow_options = dict(min_slots=1 << 20, max_slots=1 << 20)
+    used = rng.sample(range(contexts), 4)
+    table = [entry_value(3, rng.choice(used[:3])) for _ in range(64)]
+    table[21] = entry_value(4, used[3], reserved=1)
+    table[43] = entry_value(3, used[3], reserved=1)
+    sc.setup(standard_schedule(rng), {0: table})
+    sc.phase("trailer loss")
+    sc.op("start", 1)
+    stim = sc.lanes[0]
+    stim.lead_in()
+
+    # Each loss follows a superframe in SYNC and is followed by a hunt
+    losses = {1: ("pair", 1 << 16), 3: ("alone", 1 << 17),
+              5: ("reserved", 1 << 16), 7: ("reserved", 1 << 17)}
+    reserved_slots = [21, 43]
+    for number in range(10):
+        frame = stim.superframe(close=number == 9)
+        if number not in losses:
+            continue
+        kind, flag = losses[number]
+        if kind == "reserved":
+            slot = reserved_slots.pop(0)
+        else:
+            candidates = [s for s in range(5, 50) if not sched_fields(table[s])[2]]
+            rng.shuffle(candidates)
+            for slot in candidates:
+                length, context, _, _ = sched_fields(table[slot])
+                lane = lane_after(stim, frame["headers"][slot] + length + 1)
+                if (context in lane.halves) == (kind == "pair"):
+                    break
+            else:
+                raise AssertionError("no slot for a %s loss" % kind)
+        length = sched_fields(table[slot])[0]
+        trailer = frame["headers"][slot] + length + 1
+        lane = lane_after(stim, trailer)
+        assert lane.state == SYNC and lane.open and lane.delivered, (number, slot)
+
+        # The PHY's first unlocked word would descramble with line end or
+        # frame end set, then come random words
+        position = trailer - frame["sync"] - 1
+        first = (rng.getrandbits(32) | flag) ^ KEYSTREAM[position]
+        rest = [rng.getrandbits(32) for _ in range(rng.randint(12, 40))]
+        assert SYNC_WORD not in rest
+        stim.unlock(trailer, [first] + rest)
+    stim.lead_out()
+    for other in range(1, 4):
+        sc.lanes[other].filler(1, 0)
+        sc.lanes[other].end()
+    sc.op("wait_hold", 1)
+    finish(sc)
+    return sc
+
+
 RUNS = {
     "workload_hs": (workload, "hs", 11),
     "workload_ls": (workload, "ls", 12),
@@ -892,6 +1067,11 @@ RUNS = {
     "rate_switch": (rate_switch, "hs", 91),
     "resync": (resync, "hs", 101),
     "read_marks": (read_marks, "hs", 111),
+    "false_sync_tail": (false_sync_tail, "hs", 121),
+    "false_sync_header": (false_sync_header, "hs", 122),
+    "false_sync_places": (false_sync_places, "hs", 123),
+    "core_reset_request": (core_reset_request, "hs", 131),
+    "trailer_lock_loss": (trailer_lock_loss, "hs", 141),
 }
 
 

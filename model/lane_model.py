@@ -14,6 +14,9 @@ KIND_ABORT = 3
 IDLE, HUNT, CHECK, SYNC = range(4)
 STATE_NAMES = ("IDLE", "HUNT", "CHECK", "SYNC")
 
+RUNNING, PASSED, FAILED = range(3)
+CHECKS = 2
+
 
 class Entry:
     __slots__ = ("kind", "context", "low", "high", "keep", "flags", "error",
@@ -42,6 +45,31 @@ def sched_fields(value):
     length = value & 0xFF
     return (length if length else 1, (value >> 8) & 0x1F,
             (value >> 13) & 1, (value >> 14) & 1)
+
+
+class Check:
+    """One sync candidate: the slot 0 that follows it, on a fresh keystream."""
+
+    __slots__ = ("start", "length", "words", "crc")
+
+    def __init__(self, start, entry):
+        self.start = start
+        self.length = sched_fields(entry)[0]
+        self.words = 0
+        self.crc = 0xFFFF
+
+    def advance(self, data):
+        plain = data ^ KEYSTREAM[self.words]
+        self.words += 1
+        if self.words == 1:
+            if plain & 0x3F:
+                return FAILED
+            self.crc = crc16_word(0xFFFF, plain)
+            return RUNNING
+        if self.words <= 1 + self.length:
+            self.crc = crc16_word(self.crc, plain)
+            return RUNNING
+        return PASSED if (plain & 0xFFFF) == self.crc else FAILED
 
 
 class Half:
@@ -77,6 +105,7 @@ class LaneRx:
         self.entries = []
         self.prefetches = []
         self.history = []
+        self.checks = []
         self.word = 0
         self.clear_frame()
 
@@ -127,6 +156,7 @@ class LaneRx:
         self.reserved_half = None
 
     def lose(self, state):
+        self.checks = []
         was_open = self.open and self.delivered
         if was_open:
             _, context, reserved, _ = sched_fields(self.slot_entry)
@@ -137,9 +167,9 @@ class LaneRx:
         self.clear_frame()
         self.goto(state)
 
-    def start_superframe(self, state):
+    def start_superframe(self):
         self.clear_frame()
-        self.goto(state)
+        self.goto(SYNC)
         self.next_entry = self.table[0]
         self.prefetches.append((self.word, 0))
 
@@ -156,6 +186,7 @@ class LaneRx:
                 self.drop_halves()
                 self.lost = set()
                 self.clear_frame()
+                self.checks = []
                 self.goto(IDLE)
         else:
             raise ValueError(kind)
@@ -165,8 +196,10 @@ class LaneRx:
             return
         if not lock or not self.enable:
             if self.state != IDLE:
-                if self.open and self.phase == "trailer":
-                    # Loss in a trailer cycle lets the trailer complete first
+                if lock and self.open and self.phase == "trailer":
+                    # A trailer seen as sync enable clears was sampled with
+                    # lock high, so it completes first; one sampled with lock
+                    # low is discarded like any other word
                     delivered = self.delivered
                     self.trailer(data ^ KEYSTREAM[self.position])
                     if delivered:
@@ -175,14 +208,13 @@ class LaneRx:
             return
         if self.state == IDLE:
             self.goto(HUNT)
-        if self.state == HUNT:
-            if data == SYNC_WORD:
-                self.start_superframe(CHECK)
+        if self.state in (HUNT, CHECK):
+            self.hunt(data)
             return
         if self.expect_sync:
             if data == SYNC_WORD:
                 self.write(Entry(KIND_IDLE, 0))
-                self.start_superframe(SYNC)
+                self.start_superframe()
             else:
                 self.lose(HUNT)
             return
@@ -194,6 +226,31 @@ class LaneRx:
             self.payload(plain)
         else:
             self.trailer(plain)
+
+    def hunt(self, data):
+        running = []
+        for check in self.checks:
+            verdict = check.advance(data)
+            if verdict == PASSED:
+                self.lock_on(check)
+                return
+            if verdict == RUNNING:
+                running.append(check)
+        self.checks = running
+        if data == SYNC_WORD and len(running) < CHECKS:
+            self.checks.append(Check(self.word, self.table[0]))
+            self.prefetches.append((self.word, 0))
+        self.goto(CHECK if self.checks else HUNT)
+
+    def lock_on(self, check):
+        # Slot 1's entry is read in the trailer cycle of the passing check
+        self.checks = []
+        self.clear_frame()
+        self.goto(SYNC)
+        self.position = check.words
+        self.slot = 1
+        self.next_entry = self.table[1]
+        self.prefetches.append((self.word, 1))
 
     def header(self, plain):
         if (plain & 0x3F) != self.slot:
@@ -258,17 +315,11 @@ class LaneRx:
             end_flags |= FLAG_LINE_END
         if plain & TRAILER_FRAME_END:
             end_flags |= FLAG_FRAME_END
-        checking = self.state == CHECK
         if self.delivered:
             self.finish_slot(crc_error, end_flags)
         self.open = False
         self.delivered = False
         self.held = None
-        if checking:
-            if crc_error:
-                self.lose(HUNT)
-                return
-            self.goto(SYNC)
         if self.slot == SLOTS - 1:
             self.expect_sync = True
         else:

@@ -80,6 +80,7 @@ class TxSlot:
         self.frame_end = frame_end
         self.header_index = index
         self.crc_flip = 0
+        self.trailer_spare = 0
 
     def header(self):
         word = self.header_index & 0x3F
@@ -93,12 +94,69 @@ class TxSlot:
         crc = crc16_word(0xFFFF, self.header())
         for word in self.payload:
             crc = crc16_word(crc, word)
-        word = (crc ^ self.crc_flip) & 0xFFFF
+        word = ((crc ^ self.crc_flip) & 0xFFFF) | self.trailer_spare
         if self.line_end:
             word |= TRAILER_LINE_END
         if self.frame_end:
             word |= TRAILER_FRAME_END
         return word
+
+
+def slot_offsets(slots):
+    """Keystream index of each slot's header."""
+    offsets = []
+    position = 0
+    for slot in slots:
+        offsets.append(position)
+        position += len(slot.payload) + 2
+    return offsets
+
+
+def place_line_words(slots, wanted):
+    """Choose plain words so that chosen words go on the line as given.
+
+    wanted maps (slot, word) to a line word, where word counts the payload
+    words from 1 and L(s) + 1 is the trailer. A placed trailer takes its
+    CRC, flags and ignored bits [31:18] from the line word, and the low half
+    of the slot's last unplaced payload word is chosen to give that CRC.
+    Returns the keystream indexes of the placed words.
+    """
+    offsets = slot_offsets(slots)
+    placed = []
+    for (index, word), line in sorted(wanted.items()):
+        slot = slots[index]
+        position = offsets[index] + word
+        plain = line ^ KEYSTREAM[position]
+        placed.append(position)
+        if word <= len(slot.payload):
+            slot.payload[word - 1] = plain
+            continue
+        assert word == len(slot.payload) + 1, (index, word)
+        free = [number for number in range(len(slot.payload))
+                if (index, number + 1) not in wanted]
+        assert free, "slot %d has no payload word left for the CRC" % index
+        slot.line_end = bool(plain & TRAILER_LINE_END)
+        slot.frame_end = bool(plain & TRAILER_FRAME_END)
+        slot.trailer_spare = plain & 0xFFFC0000
+        solve_crc(slot, free[-1], plain & 0xFFFF)
+    return placed
+
+
+def solve_crc(slot, number, target):
+    # Brute force over the low half of one payload word: the CRC of the rest
+    # is a bijection of it, so exactly one value fits
+    before = crc16_word(0xFFFF, slot.header())
+    for word in slot.payload[:number]:
+        before = crc16_word(before, word)
+    high = slot.payload[number] & 0xFFFF0000
+    for low in range(1 << 16):
+        crc = crc16_word(before, high | low)
+        for word in slot.payload[number + 1:]:
+            crc = crc16_word(crc, word)
+        if crc == target:
+            slot.payload[number] = high | low
+            return
+    raise AssertionError("no payload word gives CRC %04x" % target)
 
 
 def superframe_words(slots, sync_word=SYNC_WORD):

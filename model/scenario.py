@@ -4,7 +4,8 @@ import random
 import re
 from pathlib import Path
 
-from line_format import SYNC_WORD, SLOTS, TxSlot, superframe_words
+from line_format import (SYNC_WORD, SLOTS, TxSlot, superframe_words,
+                         place_line_words)
 from lane_model import (run_lane, sched_fields, KIND_PAYLOAD, KIND_BYPASS,
                         KIND_ABORT)
 
@@ -74,7 +75,7 @@ OPS = {
     "latency": 0x15, "bypass_window": 0x16, "burst": 0x17,
     "first_mark": 0x18, "first_gap": 0x19, "safety_run": 0x1A,
     "cut_access": 0x1B, "reset_read": 0x1C, "test_mode": 0x1D,
-    "freeze": 0x1E, "delivered": 0x1F,
+    "freeze": 0x1E, "delivered": 0x1F, "reset_request": 0x20,
 }
 
 READY_LOW, READY_HIGH, READY_RANDOM, READY_TOGGLE = range(4)
@@ -201,11 +202,12 @@ class LaneStim:
         self.ends.append(len(self.words) - 1)
 
     def superframe(self, errors=None, close=False, sync_word=SYNC_WORD,
-                   stop=None):
+                   stop=None, line=None):
         """Append one superframe from the transmitter's table.
 
         errors maps a slot to 'crc' or 'index'. stop cuts the superframe
-        after that many words (the PHY stops with lock low after it).
+        after that many words (the PHY stops with lock low after it). line
+        places chosen line words, as place_line_words takes them.
         """
         errors = errors or {}
         slots = []
@@ -225,11 +227,14 @@ class LaneStim:
             elif errors.get(index) == "index":
                 slot.header_index = (index + self.rng.randrange(1, SLOTS)) % SLOTS
             slots.append(slot)
-        line = superframe_words(slots, sync_word)
-        # A scrambled word equal to the sync word would make the hunt ambiguous
-        if SYNC_WORD in line[1:]:
-            raise AssertionError("lane %d: scrambled word equals the sync word"
-                                 % self.lane)
+        placed = place_line_words(slots, line or {})
+        words = superframe_words(slots, sync_word)
+        # A scrambled word equal to the sync word would make the hunt
+        # ambiguous, unless it was placed there
+        for position, word in enumerate(words[1:]):
+            if word == SYNC_WORD and position not in placed:
+                raise AssertionError("lane %d: scrambled word equals the sync word"
+                                     % self.lane)
         start = len(self.words)
         headers = []
         position = start + 1
@@ -237,16 +242,21 @@ class LaneStim:
             headers.append(position)
             position += len(slot.payload) + 2
         self.frames.append({"sync": start, "headers": headers,
-                            "end": start + len(line)})
+                            "end": start + len(words)})
         if stop is not None:
-            line = line[:stop]
-        self.words.extend((1, word) for word in line)
+            words = words[:stop]
+        self.words.extend((1, word) for word in words)
         return self.frames[-1]
 
     def drop_lock(self, index, count):
         for position in range(index, index + count):
             _, data = self.words[position]
             self.words[position] = (0, data)
+
+    def unlock(self, index, data):
+        """Lock low from a word on, with the PHY's own words in place of the line's."""
+        for position, word in enumerate(data, index):
+            self.words[position] = (0, word)
 
     def set_class(self, value):
         self.classes.append((len(self.words), value))

@@ -312,13 +312,14 @@ module lane_front
         check_scrambler[i] <= SCRAMBLER_SEED;
       end else if (check_busy[i]) begin
         check_scrambler[i] <= check_keystream[i][30:0];
+        if (check_phase[i] != CHECK_TRAILER) begin
+          check_crc[i] <= crc_step(check_phase[i] == CHECK_HEADER ? CRC_INIT : check_crc[i], check_word[i]);
+        end
         if (check_phase[i] == CHECK_HEADER) begin
           check_length[i] <= entry[7:0];
           check_count[i] <= 8'd1;
-          check_crc[i] <= crc_step(CRC_INIT, check_word[i]);
-        end else if (check_phase[i] == CHECK_PAYLOAD) begin
+        end else begin
           check_count[i] <= check_count[i] + 8'd1;
-          check_crc[i] <= crc_step(check_crc[i], check_word[i]);
         end
       end
     end

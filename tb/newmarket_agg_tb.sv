@@ -42,6 +42,7 @@ module newmarket_agg_tb;
   localparam logic [7:0] OP_TEST_MODE = 8'h1D;
   localparam logic [7:0] OP_FREEZE = 8'h1E;
   localparam logic [7:0] OP_DELIVERED = 8'h1F;
+  localparam logic [7:0] OP_RESET_REQUEST = 8'h20;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -717,6 +718,48 @@ module newmarket_agg_tb;
     if (cfg_ack && (core_reset_watch || (cfg_reset_watch && cfg_reset_edges > 0)))
       fail("cfg_ack high during a reset");
 
+  always @(posedge cfg_ack)
+    if (core_reset_watch) fail("cfg_ack rose during a core reset");
+
+  // Raise a write, assert core_rst_n a number of core cycles later, before
+  // the acknowledge, and hold the request until the write is served
+  task automatic reset_request(int delay, logic [31:0] address, logic [31:0] data,
+                               int length_ns);
+    int waited;
+    if ($realtime != cfg_end_time) @(negedge cfg_clk);
+    while (cfg_ack) @(negedge cfg_clk);
+    cfg_write = 1'b1;
+    cfg_addr = address[15:0];
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    repeat (delay) begin
+      if (use_core_b) @(posedge core_b_clk);
+      else @(posedge core_a_clk);
+    end
+    if (cfg_ack) begin
+      fail($sformatf("stimulus timing: %h acknowledged within %0d core cycles, before the reset",
+                     address[15:0], delay));
+    end
+    core_reset_assert();
+    core_reset_watch = 1'b1;
+    #(length_ns);
+    core_reset_watch = 1'b0;
+    core_reset_release();
+
+    waited = 0;
+    while (!cfg_ack && waited < 5000) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    if (!cfg_ack) fail($sformatf("no cfg_ack for %h after the core reset", address[15:0]));
+    cfg_req = 1'b0;
+    do @(negedge cfg_clk); while (cfg_ack);
+    cfg_end_time = $realtime;
+    access_count++;
+    $display("%s core reset of %0d ns, %0d core cycles into a write of %h: ack %0d cfg_clk cycles after the release",
+             now(), length_ns, delay, address[15:0], waited);
+  endtask
+
   // Script operations
   task automatic boot(int select, int lane_period_ps, bit spread);
     spread_phases = spread;
@@ -1169,6 +1212,7 @@ module newmarket_agg_tb;
             $display("%s lane %0d ctx %0d: %0d words delivered, at least %0d due", now(), a, b,
                      delivered_words[a][b], c);
         end
+        OP_RESET_REQUEST: reset_request(int'(a), b, c, int'(d));
         default: fail($sformatf("unknown script op %h at %0d", op, pc));
       endcase
     end
