@@ -749,7 +749,7 @@ def rate_switch(name, mode, seed, contexts):
 
 
 # Superframes cut after a header index error, the next one sent at once
-def resync(name, mode, seed, contexts):
+def resync(name, mode, seed, contexts, gaps=(1, 2)):
     sc = Scenario(name, seed, contexts, mode)
     rng = sc.rng
     sc.flow_options = dict(max_slots=1, lines_per_frame=3)
@@ -766,12 +766,11 @@ def resync(name, mode, seed, contexts):
         stim.lead_in()
         stim.superframe()
         for number in range(6):
-            # Send the next sync word two or three words after the bad
-            # header: the lane hunts again from the second word, and a lane
-            # that went on counting slots while hunting would take the sync
-            # word as a trailer or a header.
+            # Send the next sync word after a gap of one or more words that
+            # follow the bad header. A lane that went on counting slots while
+            # hunting would take the sync word as a trailer or a header.
             slot = rng.randrange(4, 60)
-            stop = header_offset(table, slot) + 2 + number % 2
+            stop = header_offset(table, slot) + 1 + gaps[number % len(gaps)]
             stim.superframe(errors={slot: "index"}, stop=stop)
             stim.superframe()
         stim.superframe(close=True)
@@ -779,6 +778,11 @@ def resync(name, mode, seed, contexts):
     sc.op("wait_hold", ALL_LANES)
     finish(sc)
     return sc
+
+
+# The next sync word right after the bad header, which the lane compares
+def resync_next_word(name, mode, seed, contexts):
+    return resync(name, mode, seed, contexts, gaps=(0,))
 
 
 def delivered_words(stim, context, last_word):
@@ -1044,9 +1048,6 @@ def trailer_lock_loss(name, mode, seed, contexts):
         assert SYNC_WORD not in rest
         stim.unlock(trailer, [first] + rest)
     stim.lead_out()
-    for other in range(1, 4):
-        sc.lanes[other].filler(1, 0)
-        sc.lanes[other].end()
     sc.op("wait_hold", 1)
     finish(sc)
     return sc
@@ -1066,6 +1067,7 @@ RUNS = {
     "resets": (resets, "hs", 81),
     "rate_switch": (rate_switch, "hs", 91),
     "resync": (resync, "hs", 101),
+    "resync_next_word": (resync_next_word, "hs", 102),
     "read_marks": (read_marks, "hs", 111),
     "false_sync_tail": (false_sync_tail, "hs", 121),
     "false_sync_header": (false_sync_header, "hs", 122),

@@ -50,10 +50,9 @@ def sched_fields(value):
 class Check:
     """One sync candidate: the slot 0 that follows it, on a fresh keystream."""
 
-    __slots__ = ("start", "length", "words", "crc")
+    __slots__ = ("length", "words", "crc")
 
-    def __init__(self, start, entry):
-        self.start = start
+    def __init__(self, entry):
         self.length = sched_fields(entry)[0]
         self.words = 0
         self.crc = 0xFFFF
@@ -238,7 +237,7 @@ class LaneRx:
                 running.append(check)
         self.checks = running
         if data == SYNC_WORD and len(running) < CHECKS:
-            self.checks.append(Check(self.word, self.table[0]))
+            self.checks.append(Check(self.table[0]))
             self.prefetches.append((self.word, 0))
         self.goto(CHECK if self.checks else HUNT)
 

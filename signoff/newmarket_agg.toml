@@ -51,8 +51,9 @@ lib = { slow = "$lane_views/agg_lane_hs_slow.lib", typical = "$lane_views/agg_la
 [[extra_bench]]
 top = "newmarket_agg_tb"
 files = ["tb/newmarket_agg_tb.sv"]
-plusargs = ["+test=resync", "+test=read_marks", "+test=false_sync_tail", "+test=false_sync_header",
-            "+test=false_sync_places", "+test=core_reset_request", "+test=trailer_lock_loss"]
+plusargs = ["+test=resync", "+test=resync_next_word", "+test=read_marks", "+test=false_sync_tail",
+            "+test=false_sync_header", "+test=false_sync_places", "+test=core_reset_request",
+            "+test=trailer_lock_loss"]
 
 # Scan chains are stitched after synthesis
 [[inserted]]

@@ -756,8 +756,8 @@ module newmarket_agg_tb;
     do @(negedge cfg_clk); while (cfg_ack);
     cfg_end_time = $realtime;
     access_count++;
-    $display("%s core reset of %0d ns, %0d core cycles into a write of %h: ack %0d cfg_clk cycles after the release",
-             now(), length_ns, delay, address[15:0], waited);
+    $display("%s core reset of %0d ns, %0d core cycles into a write of %h: ack %0d cfg_clk %s",
+             now(), length_ns, delay, address[15:0], waited, "cycles after the release");
   endtask
 
   // Script operations

@@ -5,8 +5,25 @@ written by `python3 model/agg_model.py`, which also prints a summary of every
 run. Write one run again with `python3 model/agg_model.py --run NAME`. The
 first line of each file names the command that wrote it.
 
-The bench holds twelve runs, so `resync` and `read_marks` are run as an extra
+The bench holds twelve runs, so the directed cases below are run as an extra
 bench of the same testbench, listed in both sign-off configurations.
+
+| Run                  | What it checks                                                      |
+|----------------------|---------------------------------------------------------------------|
+| `resync`             | a header index error in SYNC, the next sync word 1 or 2 words later |
+| `resync_next_word`   | the same, with the next sync word right after the bad header        |
+| `read_marks`         | idle skip above the high mark, a slot popped below the low mark     |
+| `false_sync_tail`    | slot 63's last payload word reads as the sync word in every superframe; the lane must lock on the real one that follows |
+| `false_sync_header`  | a false sync word in slot 63 followed by a word with header index 0, so that its check runs over the real sync word |
+| `false_sync_places`  | the sync pattern inside the real slot 0, then as slot 63's trailer  |
+| `core_reset_request` | `core_rst_n` 15 to 39 core cycles after a write request and before its `cfg_ack`, for 40, 50 and 60 ns: no `cfg_ack` during the reset, and the write served after it |
+| `trailer_lock_loss`  | lock falls at a trailer with lines left open: an abort entry for a normal slot, nothing for a reserved one |
+
+The `false_sync` runs raise lock just after a sync word, then set sync enable,
+and read `LANE_STATUS` two superframes later; each runs for seven superframes
+after lock. Their line words are placed with `place_line_words` in
+`model/line_format.py`. A placed trailer takes its CRC and flags from the line
+word and sets the ignored bits `[31:18]` as the line word needs.
 
 | File          | Line format (hex)                                          |
 |---------------|------------------------------------------------------------|
