@@ -891,9 +891,10 @@ def hunt_table(rng, contexts):
     return table
 
 
-def index_zero_word(rng):
-    """A line word whose index bits read 0 on a freshly loaded keystream."""
-    return (rng.getrandbits(32) & ~0x3F) | (KEYSTREAM[0] & 0x3F)
+def index_zero_word(rng, position=0):
+    """A line word whose index bits read 0 at a keystream position, counted
+    from a freshly loaded keystream."""
+    return (rng.getrandbits(32) & ~0x3F) | (KEYSTREAM[position] & 0x3F)
 
 
 def hunt_after_lock(sc, label, line, superframes=7):
@@ -963,6 +964,75 @@ def false_sync_places(name, mode, seed, contexts):
     return hunt_case(name, mode, seed, contexts, lambda rng: [
         ("slot 0", {(0, 2): SYNC_WORD, (0, 3): index_zero_word(rng)}),
         ("trailer", {(63, 7): SYNC_WORD})])
+
+
+# Slot 0 and slot 63 lengths of the checker runs
+CHECK_LENGTH = 8
+TAIL_LENGTH = 14
+
+
+def tail_word(before):
+    """Slot 63's word that comes a number of words before the sync word."""
+    return (63, TAIL_LENGTH + 2 - before)
+
+
+def running_checks(stim, word):
+    """Sync checks the model holds after a word."""
+    return len(lane_after(stim, word + 1).checks)
+
+
+def checker_runs(rng):
+    """Line words around the sync word and the checks running after given
+    words, counted from the sync word."""
+    # Two checks run when the sync pattern comes inside the real slot 0, so
+    # it is ignored. The false candidate finds both checkers free and takes
+    # the first; the real sync word takes the second.
+    both_running = ({tail_word(5): SYNC_WORD, tail_word(4): index_zero_word(rng),
+                     (0, 2): SYNC_WORD},
+                    {-6: 0, -5: 1, 0: 2, 3: 2, 5: 1})
+
+    # The first false candidate fails at its trailer, three words before the
+    # sync word. The word after that trailer would read as an index 0 header
+    # to a check that went on, which leaves the second false candidate as
+    # the only check when the real sync word comes.
+    failed_trailer = ({tail_word(13): SYNC_WORD,
+                       tail_word(12): index_zero_word(rng),
+                       tail_word(6): SYNC_WORD,
+                       tail_word(5): index_zero_word(rng),
+                       tail_word(2): index_zero_word(rng, CHECK_LENGTH + 2)},
+                      {-14: 0, -13: 1, -6: 2, -3: 1, -2: 1, 0: 2})
+    return [("both running", *both_running),
+            ("failed crc", *failed_trailer)]
+
+
+# False candidates that keep both checkers running over the real sync word and
+# a later sync pattern, then one that frees its checker at a bad trailer
+def false_sync_checkers(name, mode, seed, contexts):
+    sc = Scenario(name, seed, contexts, mode)
+    rng = sc.rng
+    sc.flow_options = dict(max_slots=3, lines_per_frame=3)
+
+    # Slot 0 long enough for a check to run from slot 63 into the next slot 0
+    table = hunt_table(rng, contexts)
+    table[0] = (table[0] & ~0xFF) | CHECK_LENGTH
+    table[63] = (table[63] & ~0xFF) | TAIL_LENGTH
+    sc.setup(standard_schedule(rng), {0: table})
+    sc.sync_enable(0, 0)
+
+    stim = sc.lanes[0]
+    due = []
+    for label, line, running in checker_runs(rng):
+        due.append(hunt_after_lock(sc, label, line))
+        sync = due[-1] - CHECK_LENGTH - 2
+        for offset, count in running.items():
+            found = running_checks(stim, sync + offset)
+            if found != count:
+                raise AssertionError("%s: %d checks run after the word at "
+                                     "%+d from the sync word, %d wanted"
+                                     % (label, found, offset, count))
+    check_hunts(stim, due)
+    finish(sc)
+    return sc
 
 
 # Held writes cut by core_rst_n before their acknowledge
@@ -1072,6 +1142,7 @@ RUNS = {
     "false_sync_tail": (false_sync_tail, "hs", 121),
     "false_sync_header": (false_sync_header, "hs", 122),
     "false_sync_places": (false_sync_places, "hs", 123),
+    "false_sync_checkers": (false_sync_checkers, "hs", 124),
     "core_reset_request": (core_reset_request, "hs", 131),
     "trailer_lock_loss": (trailer_lock_loss, "hs", 141),
 }
@@ -1091,7 +1162,7 @@ def main():
         scenario = builder(name, mode, seed, contexts)
         command = "python3 model/agg_model.py --run %s" % name
         summary = scenario.write_case(args.out, command)
-        print("%-18s %s  words %s  ops %4d  entries %5d  payload words %6d  "
+        print("%-19s %s  words %s  ops %4d  entries %5d  payload words %6d  "
               "bypass words %5d  aborts %3d  idle %4d"
               % (name, mode, summary["words"], summary["ops"],
                  summary["entries"], summary["payload_words"],

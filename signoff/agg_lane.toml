@@ -43,8 +43,8 @@ files = ["rtl/mem_out_sched_256x32.sv", "rtl/agg_clocking.sv", "rtl/agg_reg_port
          "rtl/agg_out_sched.sv", "rtl/agg_mux.sv", "rtl/agg_stage.sv", "rtl/agg_bypass.sv",
          "rtl/agg_counters.sv", "rtl/newmarket_agg.sv", "tb/newmarket_agg_tb.sv"]
 plusargs = ["+test=resync", "+test=resync_next_word", "+test=read_marks", "+test=false_sync_tail",
-            "+test=false_sync_header", "+test=false_sync_places", "+test=core_reset_request",
-            "+test=trailer_lock_loss"]
+            "+test=false_sync_header", "+test=false_sync_places", "+test=false_sync_checkers",
+            "+test=core_reset_request", "+test=trailer_lock_loss"]
 
 # Register bus bits that no lane register holds
 [[allow]]

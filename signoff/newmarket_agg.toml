@@ -52,8 +52,8 @@ lib = { slow = "$lane_views/agg_lane_hs_slow.lib", typical = "$lane_views/agg_la
 top = "newmarket_agg_tb"
 files = ["tb/newmarket_agg_tb.sv"]
 plusargs = ["+test=resync", "+test=resync_next_word", "+test=read_marks", "+test=false_sync_tail",
-            "+test=false_sync_header", "+test=false_sync_places", "+test=core_reset_request",
-            "+test=trailer_lock_loss"]
+            "+test=false_sync_header", "+test=false_sync_places", "+test=false_sync_checkers",
+            "+test=core_reset_request", "+test=trailer_lock_loss"]
 
 # Scan chains are stitched after synthesis
 [[inserted]]

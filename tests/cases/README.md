@@ -16,6 +16,7 @@ bench of the same testbench, listed in both sign-off configurations.
 | `false_sync_tail`    | slot 63's last payload word reads as the sync word in every superframe; the lane must lock on the real one that follows |
 | `false_sync_header`  | a false sync word in slot 63 followed by a word with header index 0, so that its check runs over the real sync word |
 | `false_sync_places`  | the sync pattern inside the real slot 0, then as slot 63's trailer  |
+| `false_sync_checkers` | with an 8-word slot 0: a false candidate's check and the real one's still running at the sync pattern inside the real slot 0, which is ignored; then two false candidates, the first failing at a bad CRC, which frees a checker for the real sync word |
 | `core_reset_request` | `core_rst_n` 15 to 39 core cycles after a write request and before its `cfg_ack`, for 40, 50 and 60 ns: no `cfg_ack` during the reset, and the write served after it |
 | `trailer_lock_loss`  | lock falls at a trailer with lines left open: an abort entry for a normal slot, nothing for a reserved one |
 
