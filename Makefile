@@ -68,6 +68,9 @@ lane_checks = $(foreach mode,$(LANE_MODES), \
 LANE_SYNTH_INPUTS = $(LANE_RTL) $(LANE_CONSTRAINTS) $(LANE_FLOW)/config.mk \
                     $(LANE_FLOW)/sources.mk $(LANE_FLOW)/flow.sdc \
                     $(PROJECT_ROOT)/flow/common/cell_count.py
+# Keep the outline of RTL freeze, which the top's floorplan and the
+# partition's sign-off goal hold
+LANE_FLOORPLAN_ARGS = --outline 88.776 88.83
 LANE_FLOORPLAN_INPUTS = $(LANE_STAMPS)/synth $(LANE_FLOW)/layout.mk $(LANE_FLOW)/floorplan.py $(LANE_FLOW)/pins.tcl \
                         $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/scan_swap.tcl \
                         $(PROJECT_ROOT)/flow/common/scan.tcl $(PROJECT_ROOT)/flow/common/check_grid.tcl

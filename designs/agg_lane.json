@@ -10,7 +10,6 @@
     "rtl/mem_sched_64x21.sv",
     "rtl/mem_dual_128x64.sv",
     "rtl/lane_clocking.sv",
-    "rtl/lane_crc.sv",
     "rtl/lane_front.sv",
     "rtl/lane_pack.sv",
     "rtl/lane_eb_write.sv",

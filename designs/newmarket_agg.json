@@ -11,7 +11,6 @@
     "rtl/mem_out_sched_256x32.sv",
     "rtl/mem_dual_128x64.sv",
     "rtl/lane_clocking.sv",
-    "rtl/lane_crc.sv",
     "rtl/lane_front.sv",
     "rtl/lane_pack.sv",
     "rtl/lane_eb_write.sv",

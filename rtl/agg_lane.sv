@@ -145,7 +145,6 @@ module agg_lane
     .access_slot(access_slot),
     .access_wdata(access_wdata),
     .access_grant(access_grant),
-    .crc_match(crc_match),
     .word(word),
     .word_header(word_header),
     .word_payload(word_payload),
@@ -153,6 +152,7 @@ module agg_lane
     .word_last(word_last),
     .word_trailer(word_trailer),
     .word_idle(word_idle),
+    .crc_match(crc_match),
     .slot_context(slot_context),
     .slot_reserved(slot_reserved),
     .slot_deliver(slot_deliver),
@@ -169,15 +169,6 @@ module agg_lane
     .addr(sched_addr),
     .wdata(sched_wdata),
     .rdata(sched_rdata)
-  );
-
-  lane_crc u_crc (
-    .clk(lane_clk),
-    .hold(rx_hold),
-    .word(word),
-    .word_header(word_header),
-    .word_payload(word_payload),
-    .crc_match(crc_match)
   );
 
   lane_pack u_pack (

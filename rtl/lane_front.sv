@@ -23,9 +23,6 @@ module lane_front
   input  logic [20:0]             access_wdata,
   output logic                    access_grant,
 
-  // Slot check
-  input  logic                    crc_match,
-
   // Descrambled word and its place in the superframe
   output logic [31:0]             word,
   output logic                    word_header,
@@ -34,6 +31,7 @@ module lane_front
   output logic                    word_last,
   output logic                    word_trailer,
   output logic                    word_idle,
+  output logic                    crc_match,
   output logic [CONTEXT_BITS-1:0] slot_context,
   output logic                    slot_reserved,
   output logic                    slot_deliver,
@@ -57,14 +55,6 @@ module lane_front
     AT_TRAILER
   } position_t;
 
-  typedef enum logic [1:0] {
-    CHECK_HEADER,
-    CHECK_PAYLOAD,
-    CHECK_TRAILER
-  } check_phase_t;
-
-  localparam int CHECKS = 2;
-
   logic [31:0] data_in;
   logic        lock;
   logic        enable;
@@ -76,6 +66,9 @@ module lane_front
   logic [7:0]  slot_length;
   logic [30:0] scrambler;
   logic [31:0] keystream;
+  logic [31:0] plain;
+  logic [15:0] crc;
+  logic        crc_good;
   logic        active;
   logic        is_sync_word;
   logic        at_sync;
@@ -92,25 +85,30 @@ module lane_front
   logic [5:0]  word_slot;
   logic        header_bad;
   logic        go;
-  logic        hunting;
   logic        compare;
-  logic        start;
+  logic        restart;
   logic        pass;
-  logic [30:0] pass_scrambler;
-  logic        free_index;
-
-  check_phase_t      check_phase [CHECKS];
-  logic [CHECKS-1:0] check_busy;
-  logic [7:0]        check_count [CHECKS];
-  logic [7:0]        check_length [CHECKS];
-  logic [30:0]       check_scrambler [CHECKS];
-  logic [31:0]       check_keystream [CHECKS];
-  logic [31:0]       check_word [CHECKS];
-  logic [15:0]       check_crc [CHECKS];
-  logic [CHECKS-1:0] check_last;
-  logic [CHECKS-1:0] check_pass;
-  logic [CHECKS-1:0] check_fail;
-  logic [CHECKS-1:0] check_left;
+  logic        move;
+  logic        first_busy;
+  logic        first_fail;
+  logic        first_left;
+  logic        first_start;
+  logic        second_busy;
+  logic        second_header;
+  logic        second_fail;
+  logic        second_left;
+  logic        second_start;
+  logic        second_last;
+  logic [30:0] second_scrambler;
+  logic [31:0] second_keystream;
+  logic [31:0] second_word;
+  logic [15:0] second_crc;
+  logic [7:0]  second_count;
+  logic [7:0]  second_length;
+  position_t   second_position_next;
+  logic [7:0]  second_count_next;
+  logic [7:0]  second_length_next;
+  logic [15:0] second_crc_next;
 
   // Synchronize lock and sync enable
   sync_bit u_lock_sync (
@@ -135,24 +133,27 @@ module lane_front
   end
 
   // Place the incoming word
-  assign active = state == SYNC;
+  // In CHECK the frame counters follow the first candidate through slot 0.
+  assign active = state == CHECK || state == SYNC;
   assign is_sync_word = data_in == SYNC_WORD;
   assign at_sync = active && position == AT_SYNC;
   assign at_header = active && position == AT_HEADER;
   assign at_payload = active && position == AT_PAYLOAD;
   assign at_trailer = active && position == AT_TRAILER;
   assign at_last = at_payload && (count == slot_length || slot_length == 8'd0);
-  assign sync_found = at_sync && is_sync_word;
+  assign sync_found = state == SYNC && at_sync && is_sync_word;
   assign sync_missing = at_sync && !is_sync_word;
+  assign restart = sync_found || first_start;
 
   // Descramble everything after the sync word
   assign keystream = next_keystream(scrambler);
+  assign plain = data_in ^ keystream;
 
   always_ff @(posedge clk) begin
-    if (hold || sync_found) begin
+    if (hold || restart) begin
       scrambler <= SCRAMBLER_SEED;
-    end else if (pass) begin
-      scrambler <= pass_scrambler;
+    end else if (move) begin
+      scrambler <= second_keystream[30:0];
     end else begin
       scrambler <= keystream[30:0];
     end
@@ -164,12 +165,13 @@ module lane_front
       position <= AT_SYNC;
       slot <= '0;
       count <= '0;
-    end else if (sync_found) begin
+    end else if (restart) begin
       position <= AT_HEADER;
       slot <= '0;
-    end else if (pass) begin
-      position <= AT_HEADER;
-      slot <= 6'd1;
+    end else if (move) begin
+      position <= second_position_next;
+      slot <= '0;
+      count <= second_count_next;
     end else if (at_header) begin
       position <= AT_PAYLOAD;
       count <= 8'd1;
@@ -189,13 +191,33 @@ module lane_front
     end
   end
 
+  // Check each slot's CRC
+  // The check runs on the incoming word, so a candidate is judged at its
+  // trailer, and the packer takes the registered verdict with the word.
+  assign crc_good = crc == plain[15:0];
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      crc <= CRC_INIT;
+      crc_match <= 1'b0;
+    end else begin
+      crc_match <= crc_good;
+      if (move) begin
+        crc <= second_crc_next;
+      end else if (at_header || at_payload) begin
+        crc <= crc_step(at_header ? CRC_INIT : crc, plain);
+      end
+    end
+  end
+
   // Prefetch the next slot's entry, leaving the other cycles to register accesses
-  // A check reads slot 0's entry as it starts, and a passing check slot 1's
-  assign prefetch = sync_found || start || pass || (at_header && slot != 6'(SLOTS - 1));
+  // Every candidate reads slot 0's entry as it starts, and the one that passes
+  // reads slot 1's in its trailer cycle.
+  assign prefetch = restart || second_start || pass || (state == SYNC && at_header && slot != 6'(SLOTS - 1));
   assign access_grant = access_request && !prefetch;
   assign sched_enable = prefetch || access_request;
   assign sched_write = !prefetch && access_request && access_write;
-  assign sched_addr = !prefetch ? access_slot : pass ? 6'd1 : (sync_found || start) ? 6'd0 : slot + 6'd1;
+  assign sched_addr = !prefetch ? access_slot : pass ? 6'd1 : (restart || second_start) ? 6'd0 : slot + 6'd1;
   assign sched_wdata = access_wdata;
 
   always_ff @(posedge clk) begin
@@ -220,6 +242,8 @@ module lane_front
       slot_context <= '0;
       slot_reserved <= 1'b0;
       slot_deliver <= 1'b0;
+    end else if (move) begin
+      slot_length <= second_length_next;
     end else if (at_header) begin
       slot_length <= entry[7:0];
       slot_context <= entry[12:8];
@@ -228,7 +252,7 @@ module lane_front
     end
   end
 
-  // Pass the descrambled word to the checker and packer
+  // Pass the descrambled word to the packer
   always_ff @(posedge clk) begin
     if (hold) begin
       word <= '0;
@@ -240,88 +264,82 @@ module lane_front
       word_trailer <= 1'b0;
       word_idle <= 1'b0;
     end else begin
-      word <= data_in ^ keystream;
+      word <= plain;
       word_slot <= slot;
       word_header <= at_header;
       word_payload <= at_payload;
       word_first <= at_payload && count == 8'd1;
       word_last <= at_last;
       word_trailer <= at_trailer;
-      word_idle <= state == SYNC && at_sync && is_sync_word;
+      word_idle <= sync_found;
     end
   end
 
   // Check sync candidates
   // A payload word can read as the sync word, so every word is compared while
-  // a check runs, and up to two candidates are checked side by side. Each
-  // check descrambles slot 0 with its own keystream and CRC.
+  // a check runs, and up to two candidates are checked side by side. The
+  // frame counters and CRC check the first. The second has its own keystream,
+  // length and CRC, and takes the first one's place when that one fails.
   assign go = lock && enable;
-  assign hunting = state == HUNT || state == CHECK;
+  assign first_busy = state == CHECK;
+  assign first_fail = first_busy && ((at_header && plain[5:0] != 6'd0) || (at_trailer && !crc_good));
+  assign pass = go && first_busy && at_trailer && crc_good;
+  assign first_left = first_busy && !first_fail && !pass;
 
-  always_comb begin
-    for (int i = 0; i < CHECKS; i++) begin
-      check_keystream[i] = next_keystream(check_scrambler[i]);
-      check_word[i] = data_in ^ check_keystream[i];
-      check_last[i] = check_count[i] == check_length[i] || check_length[i] == 8'd0;
-      check_pass[i] = check_busy[i] && check_phase[i] == CHECK_TRAILER
-                      && check_word[i][15:0] == check_crc[i];
-      check_fail[i] = check_busy[i]
-                      && ((check_phase[i] == CHECK_HEADER && check_word[i][5:0] != 6'd0)
-                          || (check_phase[i] == CHECK_TRAILER && check_word[i][15:0] != check_crc[i]));
-      check_left[i] = check_busy[i] && !check_fail[i];
-    end
-  end
-
-  assign pass = go && hunting && |check_pass;
-  assign pass_scrambler = check_pass[0] ? check_keystream[0][30:0] : check_keystream[1][30:0];
+  assign second_keystream = next_keystream(second_scrambler);
+  assign second_word = data_in ^ second_keystream;
+  assign second_last = second_count == second_length || second_length == 8'd0;
+  assign second_fail = second_busy && second_header && second_word[5:0] != 6'd0;
+  assign second_left = second_busy && !second_fail;
+  assign move = go && first_fail && second_left;
 
   // Compare the word after a bad header in SYNC too
   assign header_bad = word_header && word[5:0] != word_slot;
-  assign compare = go && !pass && (hunting || (state == SYNC && header_bad));
-  assign start = compare && is_sync_word && !(&check_left);
-  assign free_index = check_left[0];
+  assign compare = go && !pass && (state == HUNT || state == CHECK || (state == SYNC && header_bad));
+  assign first_start = compare && is_sync_word && !first_left && !move;
+  assign second_start = compare && is_sync_word && (first_left || move) && (!second_left || move);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < CHECKS; i++) begin
-      if (hold || !compare) begin
-        check_busy[i] <= 1'b0;
-        check_phase[i] <= CHECK_HEADER;
-      end else if (start && free_index == 1'(i)) begin
-        check_busy[i] <= 1'b1;
-        check_phase[i] <= CHECK_HEADER;
-      end else if (check_fail[i]) begin
-        check_busy[i] <= 1'b0;
-      end else if (check_busy[i]) begin
-        case (check_phase[i])
-          CHECK_HEADER: check_phase[i] <= CHECK_PAYLOAD;
-          CHECK_PAYLOAD: if (check_last[i]) check_phase[i] <= CHECK_TRAILER;
-          default: check_phase[i] <= CHECK_HEADER;
-        endcase
-      end
+  // Advance the second candidate by one word
+  always_comb begin
+    second_crc_next = crc_step(second_header ? CRC_INIT : second_crc, second_word);
+    if (second_header) begin
+      second_position_next = AT_PAYLOAD;
+      second_count_next = 8'd1;
+      second_length_next = entry[7:0];
+    end else begin
+      second_position_next = second_last ? AT_TRAILER : AT_PAYLOAD;
+      second_count_next = second_last ? second_count : second_count + 8'd1;
+      second_length_next = second_length;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < CHECKS; i++) begin
-      if (hold) begin
-        check_scrambler[i] <= SCRAMBLER_SEED;
-        check_count[i] <= '0;
-        check_length[i] <= '0;
-        check_crc[i] <= CRC_INIT;
-      end else if (start && free_index == 1'(i)) begin
-        check_scrambler[i] <= SCRAMBLER_SEED;
-      end else if (check_busy[i]) begin
-        check_scrambler[i] <= check_keystream[i][30:0];
-        if (check_phase[i] != CHECK_TRAILER) begin
-          check_crc[i] <= crc_step(check_phase[i] == CHECK_HEADER ? CRC_INIT : check_crc[i], check_word[i]);
-        end
-        if (check_phase[i] == CHECK_HEADER) begin
-          check_length[i] <= entry[7:0];
-          check_count[i] <= 8'd1;
-        end else begin
-          check_count[i] <= check_count[i] + 8'd1;
-        end
-      end
+    if (hold || !compare) begin
+      second_busy <= 1'b0;
+      second_header <= 1'b1;
+    end else if (second_start) begin
+      second_busy <= 1'b1;
+      second_header <= 1'b1;
+    end else if (second_fail || move) begin
+      second_busy <= 1'b0;
+    end else if (second_busy) begin
+      second_header <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      second_scrambler <= SCRAMBLER_SEED;
+      second_count <= '0;
+      second_length <= '0;
+      second_crc <= CRC_INIT;
+    end else if (second_start) begin
+      second_scrambler <= SCRAMBLER_SEED;
+    end else if (second_busy) begin
+      second_scrambler <= second_keystream[30:0];
+      second_count <= second_count_next;
+      second_length <= second_length_next;
+      second_crc <= second_crc_next;
     end
   end
 
@@ -338,7 +356,7 @@ module lane_front
         HUNT, CHECK: begin
           if (pass) begin
             state_next = SYNC;
-          end else if (start || |check_left) begin
+          end else if (first_left || move || first_start) begin
             state_next = CHECK;
           end else begin
             state_next = HUNT;
@@ -346,7 +364,7 @@ module lane_front
         end
         SYNC: begin
           if (header_bad || sync_missing) begin
-            state_next = start ? CHECK : HUNT;
+            state_next = first_start ? CHECK : HUNT;
           end
         end
         default: begin

@@ -132,6 +132,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for floorplan.mk, macros.tcl and floorplan.rpt")
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     parser.add_argument("--aspect", type=float, default=ASPECT, help="core height over width")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die outline in um, kept as given; without it the core is sized for the utilization")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -167,11 +169,19 @@ def main():
 
     # Size the core
     macro_area = sched_size[0] * sched_size[1] + 2 * eb_size[0] * eb_size[1]
-    core_need = (cell_area + scan_delta + macro_area) / args.utilization
-    core_width = snap_up(math.sqrt(core_need / args.aspect), SITE_WIDTH)
-    core_height = snap_up(core_need / core_width, ROW_HEIGHT)
-    die_width = round(core_width + 2 * CORE_MARGIN, 3)
-    die_height = round(core_height + 2 * CORE_MARGIN, 3)
+    if args.outline:
+        die_width, die_height = args.outline
+        core_width = round(die_width - 2 * CORE_MARGIN, 3)
+        core_height = round(die_height - 2 * CORE_MARGIN, 3)
+        if (abs(core_width / SITE_WIDTH - round(core_width / SITE_WIDTH)) > 1e-6
+                or abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6):
+            fail(f"outline {die_width} x {die_height} um leaves a core off the site grid")
+    else:
+        core_need = (cell_area + scan_delta + macro_area) / args.utilization
+        core_width = snap_up(math.sqrt(core_need / args.aspect), SITE_WIDTH)
+        core_height = snap_up(core_need / core_width, ROW_HEIGHT)
+        die_width = round(core_width + 2 * CORE_MARGIN, 3)
+        die_height = round(core_height + 2 * CORE_MARGIN, 3)
     core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + core_width, 3), round(CORE_MARGIN + core_height, 3))
     utilization = (cell_area + scan_delta + macro_area) / (core_width * core_height)
     log(f"die {die_width} x {die_height} um, core {core_width:.3f} x {core_height:.3f} um, "
