@@ -210,3 +210,7 @@ newmarket_agg_route_6_padding,droute_pass0,,,,,16541,
 newmarket_agg_route_7_lattice,grt_repair1_hs_slow,-10.4,,,,,
 newmarket_agg_route_7_lattice,grt_repair5_hs_slow,-8.2,,,,,
 newmarket_agg_route_7_lattice,grt_gate_hs,17.3,,-4.0,,,
+agg_lane_signoff_10_a,final_hs,37.4,0.0,2.0,,0,3689
+agg_lane_signoff_10_b,grt,48.9,,10.0,0,,
+agg_lane_signoff_10_b,final_hs,67.4,0.0,6.6,,0,3591
+agg_lane_signoff_10_b,final_ls,445.1,0.0,6.6,,0,3591

@@ -11,6 +11,19 @@ at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
 ![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (tenth pass)](runs/newmarket_agg.png)
 
+**RTL mends after freeze (commits 0afaf94, 94414e0 and d5595cf,
+runs/newmarket_agg_signoff_10.rst).** Four faults were mended: a payload
+word reading as the sync pattern could keep a lane out of SYNC, a trailer
+sampled with lock low completed its slot, `cfg_ack` could rise during
+`core_rst_n`, and one side's reset could change fields that the lane's
+register handshake holds. Eight directed cases show the first three, and
+the crossing reasons give the fourth. The partition was laid out again on the mended
+RTL at the outline of freeze (commit d5595cf): its sign-off passes every
+check but the record item, which fails only on the figures that the RTL
+change moved (27 passed; setup +67.4 ps at SS, hold +6.6 ps at FF). The top has not been
+laid out on the mended RTL: its figures below, and the tenth pass's status
+that follows, belong to the RTL before the mends.
+
 **Tenth pass, commit 3ad45ce (run newmarket_agg_signoff_9).** The lane
 partition is signed off (SIGNOFF PASS, 28 checks). The top reads SIGNOFF
 OPEN: everything that fails stands on a pending row, and every such row
@@ -58,7 +71,9 @@ hold -28.8 ps open.
 
 **RTL freeze: commit 412c7f4.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review or a
-failing test, recorded in `runs/` with the change.
+failing test, recorded in `runs/` with the change. The RTL changed after
+freeze at commits 0afaf94, 94414e0 and d5595cf, for the four faults that
+runs/newmarket_agg_signoff_10.rst records.
 
 ## Targets and results
 
@@ -69,30 +84,30 @@ extracted parasitics at every corner.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition size | about 23,000 cells | 22,320 cells at 22 contexts (synthesis count); 20,947 in sign-off's count | synthesis count, 9bb4975; lane sign-off in the tenth pass |
+| Partition size | about 23,000 cells | 22,705 cells at 22 contexts (synthesis count; 22,320 before the mends) | lane synthesis at d5595cf; synthesis count, 9bb4975 |
 | Top's own size | about 15,000 cells | 19,051 cells | top sign-off in the tenth pass |
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
-| Starting utilization | partition 54%, top 52% | 53.9%, 52.1% | lane floorplan, 412c7f4; top floorplan check, a6b9ed6 |
+| Starting utilization | partition 54%, top 52% | partition 55.8% at the outline of freeze (53.9% before the mends); top 52.1% | lane floorplan check at d5595cf; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2, 92,043 um2 | sign-off goals in the tenth pass |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off); top met in HS and LS at SS, TT and FF (setup +2.4 ps at SS, hold +3.1 ps at FF) and in shift but for the partitions' lane-tree chain ends, which sign-off times with the HS view (`tool:` rows); release 1.0: setup -17.3 ps, hold -28.8 ps | lane and top sign-off in the tenth pass |
+| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2 (also at d5595cf), 92,043 um2 | sign-off goals in the tenth pass and the partition's at d5595cf |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off at d5595cf: setup +67.4 ps at SS, hold +6.6 ps at FF); top met in HS and LS at SS, TT and FF (setup +2.4 ps at SS, hold +3.1 ps at FF) and in shift but for the partitions' lane-tree chain ends, which sign-off times with the HS view (`tool:` rows); release 1.0: setup -17.3 ps, hold -28.8 ps | lane and top sign-off in the tenth pass |
 | Lane clock insertion, skew | 350 ps, 80 ps | at most 299.1 ps, 25.8 ps (flat, SS) | check-clocks in the tenth pass |
 | Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.0 ps, 96.7 ps (fifth pass: 597.1 ps, 110.1 ps) | check-clocks in the tenth pass |
 | Clock-pin slew at typical | 60 ps | top 46.0 ps (fifth pass: 71.1 ps at 10 pins); partition met (sign-off) | top and lane sign-off in the tenth pass |
 | SLVT share | at most 28% | partition 0%; top 0.1% (34 SLVT cells, the post-route swaps of its `scan_clk` delay stages to the partitions; 126 LVT cells) | check-vt in the tenth pass |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.59%; top 1.33% (VDD) | lane and top sign-off in the tenth pass |
-| Power in HS, sustained workload (TT) | reported | partition 24.0 mW; whole hub 141.3 mW, 135.6 mW of it in the macros (partitions and SRAMs, each SRAM taken as 2 mW) | lane and top sign-off in the tenth pass |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.59% (d5595cf); top 1.33% (VDD) | lane and top sign-off in the tenth pass |
+| Power in HS, sustained workload (TT) | reported | partition 23.9 mW (d5595cf); whole hub 141.3 mW, 135.6 mW of it in the macros (partitions and SRAMs, each SRAM taken as 2 mW) | lane and top sign-off in the tenth pass |
 | DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: routing, DRC and LVS shorts pass; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane and top sign-off, check-wells, tenth pass |
 | Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane and top sign-off (bench) |
 | Bypass latency without contention | at most 7 core cycles | 5 | lane and top sign-off (bench) |
 | Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125), at the glitch-free and test muxes, on the RTL and on both final netlists at zero delay (Verilator takes no SDF) | check-switch and check-switch-netlist in the release 1.0 run; both pass in the tenth pass |
 | Rate switch: streams flow again | within two superframes | met in ten switches on the RTL and on both final netlists | bench rate_switch, check-switch-netlist |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 18 of 20; top 27 of 30, 19 of 20 (with the extra bench of directed cases); the survivors are listed in runs/newmarket_agg_signoff_4.rst | lane and top sign-off in the tenth pass |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 19 of 20 at d5595cf; top 27 of 30, 19 of 20 (with the extra bench of directed cases); the survivors are listed in runs/newmarket_agg_signoff_4.rst | lane and top sign-off in the tenth pass |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 99.6% and 99.5% | lane and top sign-off in the tenth pass |
 | Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state in the tenth pass |
 
 What is closed: the specification, interface, review table and integration
-guide; the RTL of both levels at full size, frozen; the reference model and
+guide; the RTL of both levels at full size, frozen, with the four mends after freeze; the reference model and
 the twelve-run testbench, with the mutation and coverage bars met and
 coverage in CI; constraints for the three modes at both levels, with the
 top's PHY budget counted from the partitions' lane registers; the lane
@@ -105,8 +120,10 @@ hand-off views (written from the tenth pass and read back) and the
 pin-order tables, which the tenth pass's final layout matches at all 390
 pins.
 
-What is open: the `tool:` items, and with them SIGNOFF PASS at the top and
-its record row. Setup at SS in HS has 2.4 ps to spare, at `isp_ready` into
+What is open: the top's layout and sign-off on the mended RTL, which
+`make signoff` from a clean build folder gives in about 4.5 h, and with it
+the top's figures, own checks and hand-off views on that RTL; the `tool:`
+items, and with them SIGNOFF PASS at the top and its record row. Setup at SS in HS has 2.4 ps to spare, at `isp_ready` into
 `u_counters.update_context[2]`, where the routing step's delay cell for
 flat shift hold sits. The first detailed route takes about 2 h 7 min on
 14 threads, not the hour that is the aim: each run of the router costs
