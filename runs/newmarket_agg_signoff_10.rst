@@ -197,8 +197,14 @@ electrical, IR (VDD 0.59%), power 23.93 mW, DRC, LVS, crossings,
 equivalence, gate-level simulation, coverage (100% of lines and branches)
 and mutants (28 of 30, 19 of 20; survivors 7, 9 and 108, above). The record
 item fails only because the RTL change moved the recorded figures. A second
-sign-off of the same layout with ``--record``, which renews them, was
-started at 02:36; see the runs table for its verdict.
+sign-off of the same layout and commit with ``--record``, which renews
+them, ran 02:36 to 03:18:
+
+.. code-block:: text
+
+   SIGNOFF PASS agg_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replace the partition's rows of runs/signoff.csv.
 
 Not done
 --------
