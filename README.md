@@ -16,7 +16,7 @@ runs/newmarket_agg_signoff_10.rst).** Four faults were mended: a payload
 word reading as the sync pattern could keep a lane out of SYNC, a trailer
 sampled with lock low completed its slot, `cfg_ack` could rise during
 `core_rst_n`, and one side's reset could change fields that the lane's
-register handshake holds. Eight directed cases show the first three, and
+register handshake holds. Seven directed cases show the first three, and
 the crossing reasons give the fourth. The partition was laid out again on the mended
 RTL at the outline of freeze (commit d5595cf) and signed off again
 (SIGNOFF PASS, 27 checks, in the run that recorded its new figures; setup
