@@ -65,6 +65,15 @@ set_propagated_clock [all_clocks]
 # Global-route parasitics, from the guides in the database
 estimate_parasitics -global_routing
 
+# Read the constraints again on these parasitics. The port budgets count
+# from the register nearest the mean clock arrival, and sign-off picks it
+# on its extraction. Picked without wires, it was a scan lockup latch on a
+# gated branch, 80 ps after the mean on the wires, so that the isp_ready
+# paths read about 80 ps short and repair could not meet them.
+read_sdc $::env(TOP_SDC_DIR)/newmarket_agg_$mode.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 # Timing figures of the loaded corner and mode
 set units [sta::unit_scale time]
 proc figures {} {
@@ -308,6 +317,11 @@ if {[file exists $left_file]} {
 # Opendp::pointOffMacro) in a round without repair_timing; the placement is
 # legal, so nothing moves.
 detailed_placement
+if {[info exists ::env(REPAIR_FRESH_ROUTE)] && $::env(REPAIR_FRESH_ROUTE) eq "1"} {
+  puts "repair: routing every net globally again before the round"
+  global_route -congestion_iterations 30 -verbose
+  estimate_parasitics -global_routing
+}
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]

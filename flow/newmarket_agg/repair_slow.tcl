@@ -20,6 +20,13 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Read the constraints again on these parasitics, so that the port budgets'
+# reference register is picked on wires, as sign-off picks it on its
+# extraction
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Repair setup with a margin and legalize. In the first full pass the
 # routed top's slow-corner setup came out 49 ps below this stage's estimate
 # on placement parasitics (+0.9 ps after the tree, -48.1 ps at sign-off),

@@ -218,7 +218,7 @@ agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1
     round=$$((round + 1)) && IFS=: read corner mode steps view <<< "$$spec" && \
     output=$(AGG_TOP_RESULTS)/5_1_grt_repair_$$round.odb && \
     echo "route-newmarket_agg: repair round $$round, $$mode at the $$corner corner: $${steps//+/ }" && \
-    $(AGG_TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/repair_rounds.tcl \
+    run_round() { $(AGG_TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/repair_rounds.tcl \
       RUN_LOG_NAME_STEM=5_1_grt_repair_$$round REPAIR_IN=$$input REPAIR_OUT=$$output \
       REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_STEPS="$${steps//+/ }" REPAIR_VIEW_MODE=$${view:-$$mode} \
       REPAIR_SETUP_MARGIN_PS=$(AGG_TOP_REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_MARGIN_PS=$(AGG_TOP_REPAIR_HOLD_MARGIN_PS) \
@@ -226,7 +226,10 @@ agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1
       REPAIR_HOLD_GUARD_PS=$$(test $$corner = slow && echo 60 || echo 20) REPAIR_HOLD_COST_PS=50 \
       REPAIR_FAST_CELL_PS=12 REPAIR_SLACK_FILE=$(AGG_TOP_REPORTS)/repair_slow_slack.txt \
       REPAIR_LEFT_FILE=$(AGG_TOP_REPORTS)/repair_fast_left.txt \
-      REPAIR_REPORT=$(AGG_TOP_REPORTS)/repair_$$round.rpt > /dev/null && \
+      REPAIR_REPORT=$(AGG_TOP_REPORTS)/repair_$$round.rpt "$$@" > /dev/null; } && \
+    { run_round || { grep -q "GRT-022[89]" $(AGG_TOP_LOGS)/5_1_grt_repair_$$round.log && \
+      echo "route-newmarket_agg: round $$round stopped on an edge usage past its limit in the incremental global route (GRT-0228/0229); running it again with every net routed afresh first" && \
+      run_round REPAIR_FRESH_ROUTE=1; }; } && \
     sed "s/^/route-newmarket_agg: /" $(AGG_TOP_REPORTS)/repair_$$round.rpt && \
     input=$$output || exit 1; \
   done && cp $$input $(AGG_TOP_RESULTS)/5_1_grt.odb &&

@@ -37,6 +37,17 @@ if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# Read the constraints again on these parasitics, so that the port budgets'
+# reference register is picked on wires, as sign-off picks it on its
+# extraction
+read_sdc $::env(TOP_SDC_DIR)/newmarket_agg_$mode.sdc
+set_propagated_clock [all_clocks]
+if {$parasitics eq "spef"} {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
 # Measure the worst and total slack
 set units [sta::unit_scale time]
 set wns [expr {[sta::worst_slack_cmd max] / $units}]
