@@ -185,7 +185,8 @@ the multiplexer is reading before any lane delivers:
 7. Write ``0x00600401`` to the ``LANE_CTRL`` of each lane. This sets sync
    enable and keeps the reset values of the low and high marks.
 
-Streams flow within two superframes of lock.
+Streams flow within two superframes of lock, unless payload words that read as
+the sync word hide it (specification, Sync hunt and lock).
 
 To change the output schedule later, write all 256 entries of the inactive
 table and swap again. After a swap the inactive table holds the previous
@@ -285,7 +286,8 @@ The lanes run on ``phyN_ref_clk`` while the PHY changes rate, so that clock
 must change its period without glitches. A normal slot that was open when
 lock fell reaches the ISP as an abort word (``isp_error = 1``,
 ``isp_keep = 00``), and a reserved slot ends without a marker. Streams flow
-again within two superframes of lock.
+again within two superframes of lock, with the exception given in Programming
+after reset.
 
 Hand-off views
 --------------

@@ -81,7 +81,8 @@ Bits    Field     Meaning
 A slot whose enable bit is 0, or whose context is ``CONTEXTS`` or above, is
 received and framed but nothing of it is written. The table is read once per
 slot (the entry of slot ``s + 1`` is prefetched in the header cycle of slot
-``s``, and the entry of slot 0 in the sync word's cycle), so every slot leaves
+``s``, the entry of slot 0 in the sync word's cycle, and, when a check passes,
+the entry of slot 1 in the trailer cycle of that slot 0), so every slot leaves
 at least two free cycles for a register access.
 
 Length and enable bits may be changed only while the lane's sync enable is 0.
@@ -116,7 +117,7 @@ fails never costs the real sync word that came while it was checked. When the
 last check fails the lane returns to HUNT and compares the next word with the
 sync word. At most two checks run at once, so a sync word is missed only when
 two earlier candidates, each with a header index of 0, are both still being
-checked. Streams flow again within two superframes of lock.
+checked. Otherwise streams flow again within two superframes of lock.
 
 In SYNC, the lane loses sync (and returns to HUNT) when a header index differs
 from the slot counter, or when the word after slot 63's trailer is not the
@@ -444,7 +445,7 @@ Rate switch
    a pulse shorter than the faster period's half, and both core sources must
    run while ``core_clk_sel`` changes. ``ref_clk`` runs whenever lock is low,
    and for at least 8 of its cycles after lock rises. Streams flow again within
-   two superframes of lock.
+   two superframes of lock, but for the one case in Sync hunt and lock.
 
 Resets
 ------
