@@ -214,3 +214,15 @@ agg_lane_signoff_10_a,final_hs,37.4,0.0,2.0,,0,3689
 agg_lane_signoff_10_b,grt,48.9,,10.0,0,,
 agg_lane_signoff_10_b,final_hs,67.4,0.0,6.6,,0,3591
 agg_lane_signoff_10_b,final_ls,445.1,0.0,6.6,,0,3591
+agg_lane_signoff_11_a,final_hs,67.4,0.0,6.6,,0,3591
+agg_lane_signoff_11_b,final_hs,67.4,0.0,6.6,,0,3591
+newmarket_agg_signoff_11_a,cts_hs_slow,-29.3,,,,,
+newmarket_agg_signoff_11_a,grt_round1_hs_slow,-67.3,,,,,
+newmarket_agg_signoff_11_b,cts_hs_slow,-10.3,-313.7,7.5,,,
+newmarket_agg_signoff_11_b,cts_hs_fast,160.6,0.0,8.6,,,
+newmarket_agg_signoff_11_b,grt,,,,0,,
+newmarket_agg_signoff_11_b,grt_repaired_hs_slow,-27.7,-1022.3,19.2,,,
+newmarket_agg_signoff_11_b,grt_repaired_hs_fast,148.3,0.0,12.9,,,
+newmarket_agg_signoff_11_b,grt_repaired_shift_fast,530.5,0.0,15.0,,,
+newmarket_agg_signoff_11_b,grt_gate_hs_slow,-37.1,-1478.0,16.2,,,
+newmarket_agg_signoff_11_b,grt_gate_hs_fast,158.2,0.0,-0.8,,,

@@ -20,9 +20,13 @@ register handshake holds. Seven directed cases show the first three, and
 the crossing reasons give the fourth. The partition was laid out again on the mended
 RTL at the outline of freeze (commit d5595cf) and signed off again
 (SIGNOFF PASS, 27 checks, in the run that recorded its new figures; setup
-+67.4 ps at SS, hold +6.6 ps at FF). The top has not been
-laid out on the mended RTL: its figures below, and the tenth pass's status
-that follows, belong to the RTL before the mends.
++67.4 ps at SS, hold +6.6 ps at FF), and two release runs since then
+reproduced that layout and its SIGNOFF PASS (28 checks, the record item
+among them) at commits d5c7c42 and 1f117a0
+(runs/newmarket_agg_signoff_11.rst). The top has not been laid out on the
+mended RTL: those runs stopped at the top's global route and during its
+first detailed route. Its figures below, and the tenth pass's status that
+follows, belong to the RTL before the mends.
 
 **Tenth pass, commit 3ad45ce (run newmarket_agg_signoff_9).** The lane
 partition is signed off (SIGNOFF PASS, 28 checks). The top reads SIGNOFF
@@ -121,8 +125,14 @@ pin-order tables, which the tenth pass's final layout matches at all 390
 pins.
 
 What is open: the top's layout and sign-off on the mended RTL, which
-`make signoff` from a clean build folder gives in about 4.5 h, and with it
-the top's figures, own checks and hand-off views on that RTL; the `tool:`
+`make signoff` from a clean build folder gave in 4 h 31 min in the tenth
+pass; in the release runs on the mended RTL the same stages took 2.4 to
+2.8 times as long, so that the top's route stage alone (2 h 52 min in the
+tenth pass) would take about seven hours (runs/newmarket_agg_signoff_11.rst). With it are open
+the top's figures, own checks and hand-off views on that RTL; the setup of
+the `isp_ready` paths into the ISP stage's registers, which read -37.1 ps
+at SS at the entry check of detailed routing in run
+newmarket_agg_signoff_11_b, against -20 ps to enter; the `tool:`
 items, and with them SIGNOFF PASS at the top and its record row. Setup at SS in HS has 2.4 ps to spare, at `isp_ready` into
 `u_counters.update_context[2]`, where the routing step's delay cell for
 flat shift hold sits. The first detailed route takes about 2 h 7 min on
