@@ -122,7 +122,9 @@ commit above.
   21,043 violations in 53 min 52 s of wall time and 10 h 28 min of CPU,
   where the same pass on the tenth pass's global-routed top took 22 min
   38 s and 4 h 24 min of CPU for 21,775 (probe A of
-  runs/newmarket_agg_route_6.rst).
+  runs/newmarket_agg_route_6.rst). Pass 1 ended with 3,983 violations in
+  1 h 31 min 11 s and 18 h 25 min of CPU (there 4,040 in 33 min 39 s and
+  6 h 45 min). The run was stopped at 01:19 UTC, early in pass 2.
 
 The rerun of a round after GRT-0228 has not run inside the flow. Its
 script part was run by hand once, on run B's database after round 4: round

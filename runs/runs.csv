@@ -226,3 +226,5 @@ newmarket_agg_signoff_11_b,grt_repaired_hs_fast,148.3,0.0,12.9,,,
 newmarket_agg_signoff_11_b,grt_repaired_shift_fast,530.5,0.0,15.0,,,
 newmarket_agg_signoff_11_b,grt_gate_hs_slow,-37.1,-1478.0,16.2,,,
 newmarket_agg_signoff_11_b,grt_gate_hs_fast,158.2,0.0,-0.8,,,
+newmarket_agg_signoff_11_b,droute_pass0,,,,,21043,
+newmarket_agg_signoff_11_b,droute_pass1,,,,,3983,
