@@ -21,7 +21,7 @@ AGG_TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) $(wildcard constraints/newmarket_ag
   $(AGG_TOP_WORK)/newmarket_agg_flow.sdc $(AGG_TOP_LANE_VIEWS)/agg_lane.lef
 
 .PHONY: synth-newmarket_agg floorplan-newmarket_agg place-newmarket_agg \
-  timing-newmarket_agg image-newmarket_agg cts-newmarket_agg route-newmarket_agg \
+  timing-newmarket_agg image-newmarket_agg cts-newmarket_agg grt-newmarket_agg droute-newmarket_agg route-newmarket_agg \
   final-newmarket_agg clean-newmarket_agg \
   lane-views-newmarket_agg image-final-newmarket_agg signoff-newmarket_agg
 
@@ -112,8 +112,11 @@ AGG_TOP_CTS_INPUTS = $(AGG_TOP_RESULTS)/3_place.odb $(AGG_TOP_RESULTS)/3_place.s
   $(AGG_TOP_BACKEND) $(AGG_TOP_DIR)/config.mk $(AGG_TOP_DIR)/pre_cts.tcl $(AGG_TOP_DIR)/post_cts.tcl $(AGG_TOP_DIR)/gated_clocks.tcl $(AGG_TOP_DIR)/port_clocks.tcl $(AGG_TOP_DIR)/repair_slow.tcl \
   flow/common/sram_clocks.tcl $(wildcard constraints/newmarket_agg*) \
   $(addprefix $(AGG_TOP_VIEWS)/,$(AGG_TOP_LANE_FILES))
-AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/cts $(AGG_TOP_DIR)/post_grt.tcl $(AGG_TOP_DIR)/stage_timing.tcl flow/common/gate.py \
-  $(AGG_TOP_DIR)/repair_rounds.tcl $(AGG_TOP_DIR)/post_drt.tcl $(AGG_TOP_DIR)/eco_hold.tcl
+AGG_TOP_GRT_INPUTS = $(AGG_TOP_STAMPS)/cts $(AGG_TOP_DIR)/post_grt.tcl $(AGG_TOP_DIR)/stage_timing.tcl flow/common/gate.py \
+  $(AGG_TOP_DIR)/repair_rounds.tcl
+AGG_TOP_DROUTE_INPUTS = $(AGG_TOP_STAMPS)/grt $(AGG_TOP_DIR)/droute_first.tcl
+AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/droute $(AGG_TOP_DIR)/droute_rest.tcl $(AGG_TOP_DIR)/post_drt.tcl \
+  $(AGG_TOP_DIR)/eco_hold.tcl flow/common/route_count.py
 AGG_TOP_FINAL_INPUTS = $(AGG_TOP_STAMPS)/route $(AGG_TOP_DIR)/final_rc.tcl $(AGG_TOP_DIR)/eco_vt.tcl
 AGG_TOP_SIGNOFF_INPUTS = $(AGG_TOP_STAMPS)/final $(wildcard signoff/newmarket_agg*.toml) signoff/pending
 
@@ -159,10 +162,21 @@ AGG_TOP_ROUTE_ANYWAY ?= 0
 # hashes its command.
 AGG_TOP_ROUTE_THREADS = 14
 
-# Last detailed routing pass, numbered from 0 as the router prints them
-# (its -droute_end_iter): empty lets the router run to its own end, as
-# make signoff does. A trial can stop earlier; sign-off's routing and drc
-# checks then list the violations that remain.
+# Detailed routing runs in two stages, each saving its database, so that
+# neither is longer than a working session of the machine (on the machine
+# of the eleventh pass the router's first two passes alone took 2 h 25 min).
+# The first part (droute_first.tcl) runs the router's passes that route
+# every net afresh, up to this pass, numbered from 0 as the router prints
+# them. The route stage (droute_rest.tcl) reads its database, puts in the
+# delay cells for hold (post_drt.tcl), routes the nets that have no wires
+# and repairs the violations, pass by pass, with the router's own schedule
+# of costs from the next pass on.
+AGG_TOP_ROUTE_FIRST_LAST_PASS = 1
+
+# Last detailed routing pass, numbered from 0 as the router prints them:
+# empty lets the route stage run to the router's own end, as make signoff
+# does. A trial can stop earlier; sign-off's routing and drc checks then
+# list the violations that remain.
 AGG_TOP_ROUTE_LAST_PASS ?=
 
 # Repair rounds between global and detailed routing
@@ -202,14 +216,12 @@ AGG_TOP_REPAIR_SETUP_MARGIN_PS = 25
 # 320 ps limit; with no margin the rounds left them as they were.
 AGG_TOP_REPAIR_SLEW_MARGIN_PCT = 40
 AGG_TOP_REPAIR_HOLD_MARGIN_PS = 15
-# Hold on the routed wires (post_drt.tcl, eco_hold.tcl): after detailed
-# routing, the routed top is extracted and timed at the fast corner in each
-# mode in sessions of their own, and every endpoint that misses hold, or
-# nearly, gets delay cells in front of its pin; the router then runs again
-# in the same session, which on the partition took 38% of its first run's
-# time, so that it runs only where something misses. The settings are in
-# post_drt.tcl.
-AGG_TOP_ECO_HOLD_SETTINGS = POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(AGG_TOP_DIR)/post_drt.tcl
+# Hold on the routed wires (post_drt.tcl, eco_hold.tcl): the route stage
+# extracts the wires of the first part of detailed routing and times them
+# at the fast corner in each mode in sessions of their own, and every
+# endpoint that misses hold, or nearly, gets delay cells in front of its
+# pin before the router's repair passes, which route the new nets with the
+# rest. The settings are in post_drt.tcl.
 
 agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1_grt_unrepaired.odb && \
   rm -f $(AGG_TOP_REPORTS)/repair_*.rpt $(AGG_TOP_REPORTS)/repair_slow_slack.txt $(AGG_TOP_REPORTS)/repair_fast_left.txt && \
@@ -217,7 +229,7 @@ agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1
   for spec in $(AGG_TOP_REPAIR_ROUNDS); do \
     round=$$((round + 1)) && IFS=: read corner mode steps view <<< "$$spec" && \
     output=$(AGG_TOP_RESULTS)/5_1_grt_repair_$$round.odb && \
-    echo "route-newmarket_agg: repair round $$round, $$mode at the $$corner corner: $${steps//+/ }" && \
+    echo "grt-newmarket_agg: repair round $$round, $$mode at the $$corner corner: $${steps//+/ }" && \
     run_round() { $(AGG_TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/repair_rounds.tcl \
       RUN_LOG_NAME_STEM=5_1_grt_repair_$$round REPAIR_IN=$$input REPAIR_OUT=$$output \
       REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_STEPS="$${steps//+/ }" REPAIR_VIEW_MODE=$${view:-$$mode} \
@@ -228,36 +240,55 @@ agg_top_repair_rounds = cp $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_RESULTS)/5_1
       REPAIR_LEFT_FILE=$(AGG_TOP_REPORTS)/repair_fast_left.txt \
       REPAIR_REPORT=$(AGG_TOP_REPORTS)/repair_$$round.rpt "$$@" > /dev/null; } && \
     { run_round || { grep -q "GRT-022[89]" $(AGG_TOP_LOGS)/5_1_grt_repair_$$round.log && \
-      echo "route-newmarket_agg: round $$round stopped on an edge usage past its limit in the incremental global route (GRT-0228/0229); running it again with every net routed afresh first" && \
+      echo "grt-newmarket_agg: round $$round stopped on an edge usage past its limit in the incremental global route (GRT-0228/0229); running it again with every net routed afresh first" && \
       run_round REPAIR_FRESH_ROUTE=1; }; } && \
-    sed "s/^/route-newmarket_agg: /" $(AGG_TOP_REPORTS)/repair_$$round.rpt && \
+    sed "s/^/grt-newmarket_agg: /" $(AGG_TOP_REPORTS)/repair_$$round.rpt && \
     input=$$output || exit 1; \
   done && cp $$input $(AGG_TOP_RESULTS)/5_1_grt.odb &&
 
-route-newmarket_agg: cts-newmarket_agg
-	@$(STAGE) route-newmarket_agg $(AGG_TOP_STAMPS)/route $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_ROUTE_INPUTS) -- \
+grt-newmarket_agg: cts-newmarket_agg
+	@$(STAGE) grt-newmarket_agg $(AGG_TOP_STAMPS)/grt $(AGG_TOP_RESULTS)/5_1_grt.odb $(AGG_TOP_GRT_INPUTS) -- \
 	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_*.odb $(AGG_TOP_REPORTS)/grt_timing.rpt $(AGG_TOP_REPORTS)/gate_*route.rpt \
 	      $(AGG_TOP_REPORTS)/timing_grt_*.rpt $(AGG_TOP_REPORTS)/eco_hold* && \
 	    $(AGG_TOP_BACKEND_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt && \
 	    $(agg_top_repair_rounds) \
-	    echo "route-newmarket_agg: checking global route before detailed route" && \
+	    echo "grt-newmarket_agg: checking global route before detailed route" && \
 	    $(call agg_top_timing,grt,$(AGG_TOP_RESULTS)/5_1_grt.odb,hs,slow) \
 	    $(call agg_top_timing,grt,$(AGG_TOP_RESULTS)/5_1_grt.odb,hs,fast) \
-	    $(AGG_TOP_PYTHON) flow/common/gate.py --report $(AGG_TOP_REPORTS)/gate_global_route.rpt \
+	    { $(AGG_TOP_PYTHON) flow/common/gate.py --report $(AGG_TOP_REPORTS)/gate_global_route.rpt \
 	      --rule "summary|wns_ps>=$(AGG_TOP_NEARLY_MET_PS)" --rule "summary|hold_ps>=$(AGG_TOP_NEARLY_MET_HOLD_PS)" \
-	      $(AGG_TOP_REPORTS)/timing_grt_hs_slow.rpt $(AGG_TOP_REPORTS)/timing_grt_hs_fast.rpt; \
-	    $(VERDICT) route-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_global_route.rpt || \
+	      $(AGG_TOP_REPORTS)/timing_grt_hs_slow.rpt $(AGG_TOP_REPORTS)/timing_grt_hs_fast.rpt || true; } && \
+	    test -s $(AGG_TOP_REPORTS)/gate_global_route.rpt'
+
+# The first part of detailed routing, once the entry check passes
+droute-newmarket_agg: grt-newmarket_agg
+	@$(STAGE) droute-newmarket_agg $(AGG_TOP_STAMPS)/droute $(AGG_TOP_RESULTS)/5_2_route_first.odb $(AGG_TOP_DROUTE_INPUTS) -- \
+	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_2_*.odb $(AGG_TOP_RESULTS)/5_3_*.odb $(AGG_TOP_RESULTS)/5_route.odb \
+	      $(AGG_TOP_REPORTS)/gate_detail_route.rpt $(AGG_TOP_REPORTS)/eco_hold* && \
+	    { $(VERDICT) droute-newmarket_agg -- $(AGG_TOP_REPORTS)/gate_global_route.rpt || \
 	      { test $(AGG_TOP_ROUTE_ANYWAY) = 1 && \
-	        echo "route-newmarket_agg: the entry check failed (gate_global_route.rpt); routing anyway for a full pass"; } && \
-	    $(AGG_TOP_BACKEND_ORFS) NUM_CORES=$(AGG_TOP_ROUTE_THREADS) \
-	      $(if $(AGG_TOP_ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(AGG_TOP_ROUTE_LAST_PASS)) \
-	      $(AGG_TOP_ECO_HOLD_SETTINGS) do-5_2_route; route_status=$$?; \
-	    sed -n "s/^post_drt: /route-newmarket_agg: /p" $(AGG_TOP_LOGS)/5_2_route.log; \
-	    if test -s $(AGG_TOP_RESULTS)/5_2_route_pre_eco.odb && \
-	      { test -f $(AGG_TOP_REPORTS)/eco_hold_worse.txt || test $$route_status -ne 0; }; then \
-	      cp $(AGG_TOP_RESULTS)/5_2_route_pre_eco.odb $(AGG_TOP_RESULTS)/5_2_route.odb && \
-	      echo "route-newmarket_agg: the delay cells failed ($$(cat $(AGG_TOP_REPORTS)/eco_hold_worse.txt 2>/dev/null || echo "the routing step stopped with status $$route_status")), so the database before them goes on, and the count below is that of the later run"; \
-	    elif test $$route_status -ne 0; then exit $$route_status; fi && \
+	        echo "droute-newmarket_agg: the entry check failed (gate_global_route.rpt); routing anyway for a full pass"; }; } && \
+	    echo "droute-newmarket_agg: detailed routing, passes 0 to $(AGG_TOP_ROUTE_FIRST_LAST_PASS)" && \
+	    $(AGG_TOP_BACKEND_ORFS) NUM_CORES=$(AGG_TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/droute_first.tcl \
+	      RUN_LOG_NAME_STEM=5_2_route_first DETAILED_ROUTE_END_ITERATION=$(AGG_TOP_ROUTE_FIRST_LAST_PASS) > /dev/null && \
+	    grep -h "Number of violations" $(AGG_TOP_LOGS)/5_2_route_first.log | sed "s/^ */droute-newmarket_agg: /"'
+
+# The rest of detailed routing, with the delay cells for hold, and fill
+route-newmarket_agg: droute-newmarket_agg
+	@$(STAGE) route-newmarket_agg $(AGG_TOP_STAMPS)/route $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_ROUTE_INPUTS) -- \
+	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_2_route.odb $(AGG_TOP_RESULTS)/5_2_route_pre_eco.odb $(AGG_TOP_RESULTS)/5_3_*.odb \
+	      $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_REPORTS)/gate_detail_route.rpt $(AGG_TOP_REPORTS)/eco_hold* && \
+	    droute_rest() { $(AGG_TOP_BACKEND_ORFS) NUM_CORES=$(AGG_TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/droute_rest.tcl \
+	      RUN_LOG_NAME_STEM=5_2_route DROUTE_FIRST_LAST_PASS=$(AGG_TOP_ROUTE_FIRST_LAST_PASS) \
+	      DROUTE_LAST_PASS=$(AGG_TOP_ROUTE_LAST_PASS) "$$@" > /dev/null; } && \
+	    { droute_rest DROUTE_ECO_HOLD=1; route_status=$$?; \
+	      sed -n "s/^post_drt: /route-newmarket_agg: /p" $(AGG_TOP_LOGS)/5_2_route.log; \
+	      if test $$route_status -ne 0 && test -f $(AGG_TOP_REPORTS)/eco_hold_worse.txt; then \
+	        echo "route-newmarket_agg: the delay cells failed ($$(cat $(AGG_TOP_REPORTS)/eco_hold_worse.txt)); routing on without them, and the count below is that of the later run" && \
+	        mv $(AGG_TOP_LOGS)/5_2_route.log $(AGG_TOP_LOGS)/5_2_route_eco_failed.log && \
+	        droute_rest DROUTE_ECO_HOLD=0; \
+	      else test $$route_status -eq 0; fi; } && \
+	    grep -h "Number of violations" $(AGG_TOP_LOGS)/5_2_route.log | sed "s/^ */route-newmarket_agg: /" && \
 	    $(AGG_TOP_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(AGG_TOP_PYTHON) flow/common/route_count.py $(AGG_TOP_LOGS)/5_2_route.log \
 	      --report $(AGG_TOP_REPORTS)/gate_detail_route.rpt; \
