@@ -1,5 +1,4 @@
-# Newmarket-AGG top hook after detailed routing: delay cells for the hold
-# misses of the routed wires
+# Newmarket-AGG top: delay cells for the hold misses of the routed wires
 #
 # The repair rounds before detailed routing time the top on global-route
 # parasitics, and on the first release run (commit ed26521) they read the
@@ -7,18 +6,16 @@
 # +26.1 ps of hold at the fast corner in HS, where sign-off's extraction
 # read -26.7 ps: the global-route estimate put the launching port branch's
 # clock 92 ps late and the capturing register tree's 45 ps late. Here the
-# routed top is extracted and timed in sessions of their own, one corner
-# and one mode each, as sign-off times it (eco_hold.tcl), and each endpoint
-# under the trigger below gets HB1xp67 cells in front of its pin as far as
-# slow-corner setup allows. The cells are legalized with every other cell
-# locked, their nets routed globally, and the router runs again in this
-# session, starting from the wires it has: on the partition that second run
-# took 38% of the first one's time (run newmarket_agg_eco_2), where a
-# router started afresh on a routed database routed it all again. The
-# database before the change is kept as 5_2_route_pre_eco.odb.
+# wires of the router's first passes, which route every net, are extracted
+# and timed in sessions of their own, one corner and one mode each, as
+# sign-off times them (eco_hold.tcl), and each endpoint under the trigger
+# below gets HB1xp67 cells in front of its pin as far as slow-corner setup
+# allows. The cells are legalized with every other cell locked and their
+# nets routed globally; the router's repair passes that follow
+# (droute_rest.tcl) route them with the rest. The database before the
+# change is kept as 5_2_route_pre_eco.odb.
 #
-# ORFS sources this file inside a procedure, so the router's arguments are
-# the detailed-routing script's global all_args.
+# droute_rest.tcl sources this file with the first part's database loaded.
 
 # The timing sessions, corner:mode:view:task, the view being the
 # partition's (eco_hold.tcl). Sign-off reads the partitions' HS view in
@@ -32,8 +29,8 @@ set eco_rounds {fast:hs:hs:list fast:ls:ls:list fast:shift:shift:list fast:shift
 # An endpoint whose hold slack at the fast corner lies under the trigger
 # gets cells up to the margin, about 12 ps each at the fast corner and 50 ps
 # at the slow one, as far as setup at the slow corner in HS keeps the guard.
-# The router's second run reroutes every net from its guides, starting from
-# the wires it has, which moves the slack of unchanged paths a little; the
+# The router's repair passes after the cells move the wires near each of
+# its violations, which moves the slack of unchanged paths a little; the
 # trigger lies above zero for that (on the release 1.0 run's routed top ten
 # endpoints at FF in HS lay between 0 and 5 ps).
 set ::env(ECO_HOLD_TRIGGER_PS) 5
@@ -76,8 +73,8 @@ set eco_report $eco_reports/eco_hold.rpt
 file delete -force $eco_hold_file $eco_edits_file $eco_spef $eco_report $eco_reports/eco_hold_worse.txt
 write_db $eco_pre
 
-# Timing sessions on the database as routed. If one fails, no cell goes
-# in and the routed database goes on as it is.
+# Timing sessions on the database as the first part routed it. If one
+# fails, no cell goes in and the router's passes go on without them.
 set eco_start [clock seconds]
 set eco_failed [catch {
 foreach eco_spec $eco_rounds {
@@ -104,23 +101,6 @@ if {$eco_failed} {
   close $eco_out
 }
 
-# Violations in the router's report: one 'violation type' line each, and
-# no report when the router found none
-proc eco_violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set count 0
-  set in [open $report]
-  foreach line [split [read $in] "\n"] {
-    if {[string match "violation type*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $in
-  return $count
-}
-
 # The delay cells
 set eco_edits {}
 set eco_in [open $eco_edits_file]
@@ -132,8 +112,8 @@ foreach eco_line [split [string trim [read $eco_in]] "\n"] {
 close $eco_in
 set eco_block [ord::get_db_block]
 set eco_cells 0
-# A failure from here on stops the step; the make target then puts the
-# database before the change back
+# A failure from here on stops the step; the make target then routes the
+# first part's database on without the cells
 if {[llength $eco_edits] && [catch {
   set eco_before {}
   foreach eco_inst [$eco_block getInsts] {
@@ -180,21 +160,7 @@ if {[llength $eco_edits] && [catch {
   }
   global_connect
   global_route -end_incremental
-  set eco_drc $eco_reports/5_route_drc.rpt
-  set eco_before_count [eco_violations $eco_drc]
-  if {[file exists $eco_drc]} {
-    file copy -force $eco_drc $eco_reports/5_route_drc_pre_eco.rpt
-  }
-  puts "post_drt: $eco_cells delay cells placed; detailed routing again"
-  detailed_route {*}$::all_args
-  set eco_after_count [eco_violations $eco_drc]
-  puts "post_drt: router violations before the delay cells $eco_before_count, after $eco_after_count"
-  if {$eco_after_count > $eco_before_count} {
-    # The make target puts the database before the change back
-    set eco_flag [open $eco_reports/eco_hold_worse.txt w]
-    puts $eco_flag "before $eco_before_count after $eco_after_count"
-    close $eco_flag
-  }
+  puts "post_drt: $eco_cells delay cells placed and routed globally"
 } eco_message]} {
   set eco_flag [open $eco_reports/eco_hold_worse.txt w]
   puts $eco_flag "error: $eco_message"

@@ -1,0 +1,192 @@
+# Newmarket-AGG top: the rest of detailed routing
+#
+# Reads the database of the router's first passes (droute_first.tcl), which
+# holds every net's wires and the violations that remain, puts in the delay
+# cells for hold (post_drt.tcl, when DROUTE_ECO_HOLD is 1), then runs the
+# router pass by pass:
+#  1. one pass that keeps every net that has wires and routes those that
+#     have none (the router's incremental mode), with the clip and costs of
+#     the schedule's first row, as a router started afresh on a routed
+#     database makes it (the first pass of a run takes the router's
+#     boundary pins from clips at offset 0, and aborts at another offset);
+#     the router finds the violations there;
+#  2. the repair passes of the router's own schedule from the next pass on
+#     (from its fourth row at the earliest), until no violation is left or
+#     the schedule ends (or DROUTE_LAST_PASS).
+# A router started afresh on a routed database makes its first three passes
+# in incremental mode whatever their schedule says, each taking as long as
+# a full pass (about 21 min on 14 threads on the tenth pass's machine,
+# run newmarket_agg_route_7); stepping through the schedule here makes one.
+# The passes keep the router's numbering of the schedule: the incremental
+# pass carries the number of the first pass not yet run, and the repair
+# passes take the rows after it.
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "droute_rest.tcl: $name is not set"
+  }
+  return $::env($name)
+}
+
+set first_last [setting DROUTE_FIRST_LAST_PASS]
+set eco_hold [setting DROUTE_ECO_HOLD]
+set last_pass 64
+if {[info exists ::env(DROUTE_LAST_PASS)] && $::env(DROUTE_LAST_PASS) ne ""} {
+  set last_pass $::env(DROUTE_LAST_PASS)
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_first.odb 5_1_grt.sdc
+if { ![grt::have_routes] } {
+  error "droute_rest.tcl: 5_2_route_first.odb has no global route"
+}
+erase_non_stage_variables route
+set_propagated_clock [all_clocks]
+
+if {$eco_hold} {
+  source [file join [file dirname [file normalize [info script]]] post_drt.tcl]
+} else {
+  puts "droute_rest: no delay cells for hold in this run"
+}
+
+# The arguments of the first part, but for its last pass
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append additional_args " -verbose 1"
+
+# The router's schedule (FlexDR::strategy in the OpenROAD source of this
+# release), one row per pass: clip size, offset, maze iterations, then the
+# DRC, marker and fixed-shape costs in units of the router's default route
+# shape cost S (8) and marker cost M (32), marker decay, rip-up mode (0 DRC,
+# 1 all, 2 near DRC, 3 incremental) and whether to follow the guides.
+set S 8
+set M 32
+set schedule {
+  {7  0  3  1S 0   1S   0.950 1 1}
+  {7 -2  3  1S 1S  1S   0.950 1 1}
+  {7 -5  3  1S 1S  1S   0.950 1 1}
+  {7  0  8  1S 1M  2S   0.950 0 0}
+  {7 -1  8  1S 1M  2S   0.950 0 0}
+  {7 -2  8  1S 1M  2S   0.950 0 0}
+  {7 -3  8  1S 1M  2S   0.950 0 0}
+  {7 -4  8  1S 1M  2S   0.950 0 0}
+  {7 -5  8  1S 1M  2S   0.950 0 0}
+  {7 -6  8  1S 1M  2S   0.950 0 0}
+  {7  0  8  2S 1M  3S   0.950 0 0}
+  {7 -1  8  2S 1M  3S   0.950 0 0}
+  {7 -2  8  2S 1M  3S   0.950 0 0}
+  {7 -3  8  2S 1M  3S   0.950 0 0}
+  {7 -4  8  2S 1M  3S   0.950 0 0}
+  {7 -5  8  2S 1M  4S   0.950 0 0}
+  {7 -6  8  2S 1M  4S   0.950 0 0}
+  {7 -3  8  1S 1M  4S   0.950 1 0}
+  {7  0  8  4S 1M  4S   0.950 0 0}
+  {7 -1  8  4S 1M  4S   0.950 0 0}
+  {7 -2  8  4S 1M  10S  0.950 0 0}
+  {7 -3  8  4S 1M  10S  0.950 0 0}
+  {7 -4  8  4S 1M  10S  0.950 0 0}
+  {7 -5  8  1S 1M  10S  0.950 2 0}
+  {7 -6  8  4S 1M  10S  0.950 0 0}
+  {5 -2  8  1S 1M  10S  0.950 1 0}
+  {7  0  8  8S 2M  10S  0.950 0 0}
+  {7 -1  8  8S 2M  10S  0.950 0 0}
+  {7 -2  8  8S 2M  10S  0.950 0 0}
+  {7 -3  8  8S 2M  10S  0.950 0 0}
+  {7 -4  8  1S 1M  50S  0.950 2 0}
+  {7 -5  8  8S 2M  50S  0.950 0 0}
+  {7 -6  8  8S 2M  50S  0.950 0 0}
+  {3 -1  8  1S 1M  50S  0.950 1 0}
+  {7  0  8  16S 4M 50S  0.950 0 0}
+  {7 -1  8  16S 4M 50S  0.950 0 0}
+  {7 -2  8  16S 4M 50S  0.950 0 0}
+  {7 -3  8  1S 1M  50S  0.950 2 0}
+  {7 -4  8  16S 4M 50S  0.950 0 0}
+  {7 -5  8  16S 4M 50S  0.950 0 0}
+  {7 -6  8  16S 4M 100S 0.990 0 0}
+  {3 -2  8  1S 1M  100S 0.990 1 0}
+  {7  0 16  16S 4M 100S 0.990 0 0}
+  {7 -1 16  16S 4M 100S 0.990 0 0}
+  {7 -2 16  1S 1M  100S 0.990 2 0}
+  {7 -3 16  16S 4M 100S 0.990 0 0}
+  {7 -4 16  16S 4M 100S 0.990 0 0}
+  {7 -5 16  16S 4M 100S 0.990 0 0}
+  {7 -6 16  16S 4M 100S 0.990 0 0}
+  {3  0  8  1S 1M  100S 0.990 1 0}
+  {7  0 32  32S 8M 100S 0.999 0 0}
+  {7 -1 32  1S 1M  100S 0.999 2 0}
+  {7 -2 32  32S 8M 100S 0.999 0 0}
+  {7 -3 32  32S 8M 100S 0.999 0 0}
+  {7 -4 32  32S 8M 100S 0.999 0 0}
+  {7 -5 32  32S 8M 100S 0.999 0 0}
+  {7 -6 32  32S 8M 100S 0.999 0 0}
+  {3 -1  8  1S 1M  100S 0.999 1 0}
+  {7  0 64  1S 1M  100S 0.999 2 0}
+  {7 -1 64  64S 16M 100S 0.999 0 0}
+  {7 -2 64  64S 16M 100S 0.999 0 0}
+  {7 -3 64  64S 16M 100S 0.999 0 0}
+  {7 -4 64  64S 16M 100S 0.999 0 0}
+  {7 -5 64  64S 16M 100S 0.999 0 0}
+  {7 -6 64  64S 16M 100S 0.999 0 0}
+}
+if {[llength $schedule] != 65} {
+  error "droute_rest.tcl: the schedule has [llength $schedule] rows, not 65"
+}
+
+# A cost in units of S or M, or 0
+proc cost {value} {
+  if {$value eq "0"} {
+    return 0
+  }
+  if {![regexp {^([0-9]+)([SM])$} $value -> count unit]} {
+    error "droute_rest.tcl: unreadable cost $value"
+  }
+  return [expr {$count * [set ::$unit]}]
+}
+
+# The arguments of one pass, with a rip-up mode of its own or the row's
+proc pass_args {row {mode ""}} {
+  lassign $row size offset maze drc marker fixed decay row_mode follow
+  if {$mode eq ""} {
+    set mode $row_mode
+  }
+  return [list $size $offset $maze [cost $drc] [cost $marker] [cost $fixed] $decay $mode $follow]
+}
+
+set first_pass [expr {$first_last + 1}]
+if {$first_pass > $last_pass || $first_pass > 64} {
+  error "droute_rest.tcl: no pass left after pass $first_last (last pass $last_pass)"
+}
+set start [clock seconds]
+log_cmd detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log {*}$additional_args -drc_report_iter_step 5
+puts "droute_rest: pass $first_pass in incremental mode"
+drt::step_dr {*}[pass_args [lindex $schedule 0] 3]
+set violations [detailed_route_num_drvs]
+puts "droute_rest: pass $first_pass left $violations violations, [expr {[clock seconds] - $start}] s"
+# The schedule's first three rows rip up every net of a clip. On routed
+# wires a router started afresh runs them in incremental mode, where a
+# second such pass only routes nets that have no wires (none are left
+# after the first), so the repair passes start at the fourth row at the
+# earliest.
+for {set pass [expr {max($first_pass + 1, 3)}]} {$pass <= $last_pass && $violations > 0} {incr pass} {
+  puts "droute_rest: pass $pass"
+  drt::step_dr {*}[pass_args [lindex $schedule $pass]]
+  set violations [detailed_route_num_drvs]
+  puts "droute_rest: pass $pass left $violations violations, [expr {[clock seconds] - $start}] s"
+}
+drt::step_end
+# The count that the route stage's check reads, after the router's own end
+puts "droute_rest: Number of violations = [detailed_route_num_drvs]"
+
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if { ![design_is_routed] } {
+  error "droute_rest.tcl: the design has unrouted nets"
+}
+report_design_area
+write_db $::env(RESULTS_DIR)/5_2_route.odb
