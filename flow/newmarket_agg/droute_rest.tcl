@@ -1,9 +1,10 @@
-# Newmarket-AGG top: the rest of detailed routing
+# Newmarket-AGG top: detailed routing resumed on routed wires
 #
-# Reads the database of the router's first passes (droute_first.tcl), which
-# holds every net's wires and the violations that remain, puts in the delay
-# cells for hold (post_drt.tcl, when DROUTE_ECO_HOLD is 1), then runs the
-# router pass by pass:
+# Reads a database whose nets all have wires (DROUTE_IN: that of the
+# router's first passes, droute_first.tcl, or of an earlier resumed part),
+# with the violations that remain, puts in the delay cells for hold
+# (post_drt.tcl, when DROUTE_ECO_HOLD is 1), then runs the router pass by
+# pass, and writes DROUTE_OUT:
 #  1. one pass that keeps every net that has wires and routes those that
 #     have none (the router's incremental mode), with the clip and costs of
 #     the schedule's first row, as a router started afresh on a routed
@@ -29,6 +30,8 @@ proc setting {name} {
 }
 
 set first_last [setting DROUTE_FIRST_LAST_PASS]
+set db_in [setting DROUTE_IN]
+set db_out [setting DROUTE_OUT]
 set eco_hold [setting DROUTE_ECO_HOLD]
 set last_pass 64
 if {[info exists ::env(DROUTE_LAST_PASS)] && $::env(DROUTE_LAST_PASS) ne ""} {
@@ -36,9 +39,9 @@ if {[info exists ::env(DROUTE_LAST_PASS)] && $::env(DROUTE_LAST_PASS) ne ""} {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_first.odb 5_1_grt.sdc
+load_design $db_in 5_1_grt.sdc
 if { ![grt::have_routes] } {
-  error "droute_rest.tcl: 5_2_route_first.odb has no global route"
+  error "droute_rest.tcl: $db_in has no global route"
 }
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
@@ -189,4 +192,4 @@ if { ![design_is_routed] } {
   error "droute_rest.tcl: the design has unrouted nets"
 }
 report_design_area
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_db $::env(RESULTS_DIR)/$db_out

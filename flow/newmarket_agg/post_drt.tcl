@@ -6,16 +6,17 @@
 # +26.1 ps of hold at the fast corner in HS, where sign-off's extraction
 # read -26.7 ps: the global-route estimate put the launching port branch's
 # clock 92 ps late and the capturing register tree's 45 ps late. Here the
-# wires of the router's first passes, which route every net, are extracted
-# and timed in sessions of their own, one corner and one mode each, as
-# sign-off times them (eco_hold.tcl), and each endpoint under the trigger
+# wires of detailed routing's earlier parts, where every net is routed and
+# a few hundred violations are left, are extracted and timed in sessions
+# of their own, one corner and one mode each, as sign-off times them
+# (eco_hold.tcl), and each endpoint under the trigger
 # below gets HB1xp67 cells in front of its pin as far as slow-corner setup
 # allows. The cells are legalized with every other cell locked and their
 # nets routed globally; the router's repair passes that follow
 # (droute_rest.tcl) route them with the rest. The database before the
 # change is kept as 5_2_route_pre_eco.odb.
 #
-# droute_rest.tcl sources this file with the first part's database loaded.
+# droute_rest.tcl sources this file with the routed database loaded.
 
 # The timing sessions, corner:mode:view:task, the view being the
 # partition's (eco_hold.tcl). Sign-off reads the partitions' HS view in
@@ -73,7 +74,7 @@ set eco_report $eco_reports/eco_hold.rpt
 file delete -force $eco_hold_file $eco_edits_file $eco_spef $eco_report $eco_reports/eco_hold_worse.txt
 write_db $eco_pre
 
-# Timing sessions on the database as the first part routed it. If one
+# Timing sessions on the database as routed so far. If one
 # fails, no cell goes in and the router's passes go on without them.
 set eco_start [clock seconds]
 set eco_failed [catch {
@@ -113,7 +114,7 @@ close $eco_in
 set eco_block [ord::get_db_block]
 set eco_cells 0
 # A failure from here on stops the step; the make target then routes the
-# first part's database on without the cells
+# database on without the cells
 if {[llength $eco_edits] && [catch {
   set eco_before {}
   foreach eco_inst [$eco_block getInsts] {
