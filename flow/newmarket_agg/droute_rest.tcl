@@ -161,12 +161,20 @@ proc pass_args {row {mode ""}} {
   return [list $size $offset $maze [cost $drc] [cost $marker] [cost $fixed] $decay $mode $follow]
 }
 
+# A last pass before the first one not yet run leaves the incremental pass
+# alone, which routes the new cells' nets
 set first_pass [expr {$first_last + 1}]
-if {$first_pass > $last_pass || $first_pass > 64} {
-  error "droute_rest.tcl: no pass left after pass $first_last (last pass $last_pass)"
+if {$first_pass > 64} {
+  error "droute_rest.tcl: no pass left after pass $first_last"
+}
+# The router's report of violations, named after the output database but
+# for the last part's, which keeps the flow's name
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {$db_out ne "5_2_route.odb"} {
+  set drc_report $::env(REPORTS_DIR)/[file rootname $db_out]_drc.rpt
 }
 set start [clock seconds]
-log_cmd detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+log_cmd detailed_route -single_step_dr -output_drc $drc_report \
   -output_maze $::env(RESULTS_DIR)/maze.log {*}$additional_args -drc_report_iter_step 5
 puts "droute_rest: pass $first_pass in incremental mode"
 drt::step_dr {*}[pass_args [lindex $schedule 0] 3]
