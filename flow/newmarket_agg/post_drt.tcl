@@ -6,10 +6,10 @@
 # +26.1 ps of hold at the fast corner in HS, where sign-off's extraction
 # read -26.7 ps: the global-route estimate put the launching port branch's
 # clock 92 ps late and the capturing register tree's 45 ps late. Here the
-# wires of detailed routing's earlier parts, where every net is routed and
-# a few hundred violations are left, are extracted and timed in sessions
-# of their own, one corner and one mode each, as sign-off times them
-# (eco_hold.tcl), and each endpoint under the trigger
+# wires of the router's first passes, where every net is routed and some
+# thousands of local violations are left, are extracted and timed in
+# sessions of their own, one corner and one mode each, as sign-off times
+# them (eco_hold.tcl), and each endpoint under the trigger
 # below gets HB1xp67 cells in front of its pin as far as slow-corner setup
 # allows. The cells are legalized with every other cell locked and their
 # nets routed globally; the router's repair passes that follow

@@ -21,7 +21,7 @@ AGG_TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) $(wildcard constraints/newmarket_ag
   $(AGG_TOP_WORK)/newmarket_agg_flow.sdc $(AGG_TOP_LANE_VIEWS)/agg_lane.lef
 
 .PHONY: synth-newmarket_agg floorplan-newmarket_agg place-newmarket_agg \
-  timing-newmarket_agg image-newmarket_agg cts-newmarket_agg grt-newmarket_agg droute-newmarket_agg droute-mid-newmarket_agg route-newmarket_agg \
+  timing-newmarket_agg image-newmarket_agg cts-newmarket_agg grt-newmarket_agg droute-newmarket_agg route-newmarket_agg \
   final-newmarket_agg clean-newmarket_agg \
   lane-views-newmarket_agg image-final-newmarket_agg signoff-newmarket_agg
 
@@ -115,8 +115,7 @@ AGG_TOP_CTS_INPUTS = $(AGG_TOP_RESULTS)/3_place.odb $(AGG_TOP_RESULTS)/3_place.s
 AGG_TOP_GRT_INPUTS = $(AGG_TOP_STAMPS)/cts $(AGG_TOP_DIR)/post_grt.tcl $(AGG_TOP_DIR)/stage_timing.tcl flow/common/gate.py \
   $(AGG_TOP_DIR)/repair_rounds.tcl
 AGG_TOP_DROUTE_INPUTS = $(AGG_TOP_STAMPS)/grt $(AGG_TOP_DIR)/droute_first.tcl
-AGG_TOP_DROUTE_MID_INPUTS = $(AGG_TOP_STAMPS)/droute $(AGG_TOP_DIR)/droute_rest.tcl
-AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/droute_mid $(AGG_TOP_DIR)/droute_rest.tcl $(AGG_TOP_DIR)/post_drt.tcl \
+AGG_TOP_ROUTE_INPUTS = $(AGG_TOP_STAMPS)/droute $(AGG_TOP_DIR)/droute_rest.tcl $(AGG_TOP_DIR)/post_drt.tcl \
   $(AGG_TOP_DIR)/eco_hold.tcl flow/common/route_count.py
 AGG_TOP_FINAL_INPUTS = $(AGG_TOP_STAMPS)/route $(AGG_TOP_DIR)/final_rc.tcl $(AGG_TOP_DIR)/eco_vt.tcl
 AGG_TOP_SIGNOFF_INPUTS = $(AGG_TOP_STAMPS)/final $(wildcard signoff/newmarket_agg*.toml) signoff/pending
@@ -163,21 +162,19 @@ AGG_TOP_ROUTE_ANYWAY ?= 0
 # hashes its command.
 AGG_TOP_ROUTE_THREADS = 14
 
-# Detailed routing runs in three stages, each saving its database, so that
-# none is longer than a working session of the machine (on the machine of
-# the eleventh pass the router's first two passes alone took 2 h 25 min).
-# The first part (droute_first.tcl) runs the router's passes that route
-# every net afresh, up to the first of the passes below, numbered from 0
-# as the router prints them. Each later part (droute_rest.tcl) reads the
-# database before it, makes one pass that routes the nets without wires
-# and finds the violations, and repairs them pass by pass with the
-# router's own schedule of costs, the middle part up to the second pass
-# below, the route stage to the end. The route stage puts in the delay
-# cells for hold first (post_drt.tcl), on wires that are nearly final.
-# Each later part costs one pass over the whole top (55 min on that
-# machine) on top of a run in one piece.
+# Detailed routing runs in two stages, each saving its database, so that
+# neither is longer than a working session of the machine (on the machine
+# of the eleventh pass the router's first two passes alone took 2 h 25 min).
+# The first part (droute_first.tcl) runs the
+# router's passes that route every net afresh, up to this pass, numbered
+# from 0 as the router prints them. The route stage (droute_rest.tcl)
+# reads its database, puts in the delay cells for hold (post_drt.tcl),
+# makes one pass that routes the nets without wires and finds the
+# violations, and repairs them pass by pass with the router's own schedule
+# of costs to its end. That one pass costs as much as a full one (about
+# 21 min on 14 threads in the tenth pass) on top of a run in one piece; a
+# router started afresh on the routed database would make three.
 AGG_TOP_ROUTE_FIRST_LAST_PASS = 1
-AGG_TOP_ROUTE_MID_LAST_PASS = 3
 
 # Last detailed routing pass, numbered from 0 as the router prints them:
 # empty lets the route stage run to the router's own end, as make signoff
@@ -279,25 +276,15 @@ droute-newmarket_agg: grt-newmarket_agg
 	      RUN_LOG_NAME_STEM=5_2_route_first DETAILED_ROUTE_END_ITERATION=$(AGG_TOP_ROUTE_FIRST_LAST_PASS) > /dev/null && \
 	    grep -h "Number of violations" $(AGG_TOP_LOGS)/5_2_route_first.log | sed "s/^ */droute-newmarket_agg: /"'
 
-# The middle part of detailed routing
 agg_top_droute_rest = $(AGG_TOP_BACKEND_ORFS) NUM_CORES=$(AGG_TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/droute_rest.tcl
 
-droute-mid-newmarket_agg: droute-newmarket_agg
-	@$(STAGE) droute-mid-newmarket_agg $(AGG_TOP_STAMPS)/droute_mid $(AGG_TOP_RESULTS)/5_2_route_mid.odb $(AGG_TOP_DROUTE_MID_INPUTS) -- \
-	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_2_route_mid.odb $(AGG_TOP_RESULTS)/5_2_route.odb $(AGG_TOP_RESULTS)/5_2_route_pre_eco.odb \
-	      $(AGG_TOP_RESULTS)/5_3_*.odb $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_REPORTS)/gate_detail_route.rpt $(AGG_TOP_REPORTS)/eco_hold* && \
-	    echo "droute-mid-newmarket_agg: detailed routing, passes $$(($(AGG_TOP_ROUTE_FIRST_LAST_PASS) + 1)) to $(AGG_TOP_ROUTE_MID_LAST_PASS)" && \
-	    $(agg_top_droute_rest) RUN_LOG_NAME_STEM=5_2_route_mid DROUTE_IN=5_2_route_first.odb DROUTE_OUT=5_2_route_mid.odb \
-	      DROUTE_FIRST_LAST_PASS=$(AGG_TOP_ROUTE_FIRST_LAST_PASS) DROUTE_LAST_PASS=$(AGG_TOP_ROUTE_MID_LAST_PASS) DROUTE_ECO_HOLD=0 > /dev/null && \
-	    grep -h "^droute_rest: pass" $(AGG_TOP_LOGS)/5_2_route_mid.log | sed "s/^droute_rest: /droute-mid-newmarket_agg: /"'
-
 # The rest of detailed routing, with the delay cells for hold, and fill
-route-newmarket_agg: droute-mid-newmarket_agg
+route-newmarket_agg: droute-newmarket_agg
 	@$(STAGE) route-newmarket_agg $(AGG_TOP_STAMPS)/route $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_ROUTE_INPUTS) -- \
 	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_2_route.odb $(AGG_TOP_RESULTS)/5_2_route_pre_eco.odb $(AGG_TOP_RESULTS)/5_3_*.odb \
 	      $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_REPORTS)/gate_detail_route.rpt $(AGG_TOP_REPORTS)/eco_hold* && \
-	    droute_rest() { $(agg_top_droute_rest) RUN_LOG_NAME_STEM=5_2_route DROUTE_IN=5_2_route_mid.odb DROUTE_OUT=5_2_route.odb \
-	      DROUTE_FIRST_LAST_PASS=$(AGG_TOP_ROUTE_MID_LAST_PASS) DROUTE_LAST_PASS=$(AGG_TOP_ROUTE_LAST_PASS) "$$@" > /dev/null; } && \
+	    droute_rest() { $(agg_top_droute_rest) RUN_LOG_NAME_STEM=5_2_route DROUTE_IN=5_2_route_first.odb DROUTE_OUT=5_2_route.odb \
+	      DROUTE_FIRST_LAST_PASS=$(AGG_TOP_ROUTE_FIRST_LAST_PASS) DROUTE_LAST_PASS=$(AGG_TOP_ROUTE_LAST_PASS) "$$@" > /dev/null; } && \
 	    { droute_rest DROUTE_ECO_HOLD=1; route_status=$$?; \
 	      sed -n "s/^post_drt: /route-newmarket_agg: /p" $(AGG_TOP_LOGS)/5_2_route.log; \
 	      if test $$route_status -ne 0 && test -f $(AGG_TOP_REPORTS)/eco_hold_worse.txt; then \
