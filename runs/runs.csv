@@ -228,3 +228,10 @@ newmarket_agg_signoff_11_b,grt_gate_hs_slow,-37.1,-1478.0,16.2,,,
 newmarket_agg_signoff_11_b,grt_gate_hs_fast,158.2,0.0,-0.8,,,
 newmarket_agg_signoff_11_b,droute_pass0,,,,,21043,
 newmarket_agg_signoff_11_b,droute_pass1,,,,,3983,
+newmarket_agg_route_8,grt,,,,0,,
+newmarket_agg_route_8,grt_gate_hs_slow,-37.1,-1478.0,16.2,,,
+newmarket_agg_route_8,grt_gate_hs_fast,158.2,0.0,-0.8,,,
+newmarket_agg_route_8,droute_pass0,,,,,21043,
+newmarket_agg_route_8,droute_pass1,,,,,3983,
+newmarket_agg_route_8,eco_first_hs_fast,172.2,,-7.5,,,
+newmarket_agg_route_8,eco_first_hs_slow,-17.2,,-2.4,,,

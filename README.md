@@ -25,8 +25,12 @@ reproduced that layout and its SIGNOFF PASS (28 checks, the record item
 among them) at commits d5c7c42 and 1f117a0
 (runs/newmarket_agg_signoff_11.rst). The top has not been laid out on the
 mended RTL: those runs stopped at the top's global route and during its
-first detailed route. Its figures below, and the tenth pass's status that
-follows, belong to the RTL before the mends.
+first detailed route. Since then the top's detailed routing runs in two
+stages that each save their database, so that each fits a working session
+of the machine, and the first of them has run on the mended RTL (passes 0
+and 1, 21,043 and 3,983 violations, commit bcd108c,
+runs/newmarket_agg_route_8.rst). Its figures below, and the tenth pass's
+status that follows, belong to the RTL before the mends.
 
 **Tenth pass, commit 3ad45ce (run newmarket_agg_signoff_9).** The lane
 partition is signed off (SIGNOFF PASS, 28 checks). The top reads SIGNOFF
@@ -128,7 +132,10 @@ What is open: the top's layout and sign-off on the mended RTL, which
 `make signoff` from a clean build folder gave in 4 h 31 min in the tenth
 pass; in the release runs on the mended RTL the same stages took 2.4 to
 2.8 times as long, so that the top's route stage alone (2 h 52 min in the
-tenth pass) would take about seven hours (runs/newmarket_agg_signoff_11.rst). With it are open
+tenth pass) would take about seven hours (runs/newmarket_agg_signoff_11.rst).
+The first of the two detailed-routing stages has run (2 h 48 min); the
+second, with the hold cells and the router's repair passes, and the final
+stage and sign-off remain (runs/newmarket_agg_route_8.rst). With it are open
 the top's figures, own checks and hand-off views on that RTL; the setup of
 the `isp_ready` paths into the ISP stage's registers, which read -37.1 ps
 at SS at the entry check of detailed routing in run
@@ -138,7 +145,9 @@ items, and with them SIGNOFF PASS at the top and its record row. Setup at SS in 
 flat shift hold sits. The first detailed route takes about 2 h 7 min on
 14 threads, not the hour that is the aim: each run of the router costs
 its first two passes, 21 to 35 min each whatever is left to fix, so the
-post-route hold step's second run costs 43 min, and the first route's
+tenth pass's post-route hold step's second run cost 43 min (the route
+stage now makes one such pass for the hold cells and its resumption
+together, runs/newmarket_agg_route_8.rst), and the first route's
 passes 2 and 3 cost 52 min for the 4,040 violations that pass 1 leaves
 (runs/newmarket_agg_route_5.rst). Those passes spend most of their time in
 the stream counters' register array in the east leg, where 85% of pass 1's
