@@ -72,13 +72,15 @@ itself does. A last pass before the first one left (a shorter trial)
 makes the incremental pass alone: on gcd, after a middle part had reached
 0 violations, three new cells' nets left 6.
 
-Run on the top, commit bcd108c
-------------------------------
+Run on the top, commits a84c55c and bcd108c
+-------------------------------------------
 
 In the clone and build folder of run B of runs/newmarket_agg_signoff_11.rst
 (partition views, top synthesis to clock tree from that run, up to date by
-their hashes), ``make droute-newmarket_agg`` and then the route stage, from
-03:03 UTC.
+their hashes), ``make droute-newmarket_agg`` at commit a84c55c from 03:03
+UTC, then the route stage at commit bcd108c, which found the global route
+and the first part up to date by their hashes (their inputs are the same
+at both commits).
 
 - Global route and repair rounds, 1,321 s: no overflow; the rounds' and
   the entry check's figures are those of run B to the tenth of a
@@ -106,17 +108,20 @@ their hashes), ``make droute-newmarket_agg`` and then the route stage, from
 
   The router's pin access and track assignment took 175 s, and its
   incremental pass started at 06:31.
-- The incremental pass had found 2,735 violations with 60% of its clips
-  done after 31 min, where pass 0 had done 60% after 20 min. The run was
-  stopped during that pass so that the work could land; the route stage
-  runs in full in a session of its own.
+- The incremental pass ended with 4,706 violations in 1 h 6 min 1 s of
+  wall time and 12 h 6 min of CPU (continuous integration ran alongside
+  for about 20 min of it): the 3,983 that pass 1 left, found again, and
+  those of the delay cells' new nets. It costs about as much as pass 0.
+  The run was stopped at 07:28 UTC, at the start of pass 3, so that the
+  work could land; the route stage runs in full in a session of its own.
 
 What is open
 ------------
 
 The route stage's full run, the final stage and both sign-offs on the
-mended RTL. At this machine's rate the route stage should take about four
-hours (the incremental pass, then repair passes that took 38 min of the
-tenth pass's machine), and the final stage and the top's sign-off about
-two more, so they take a session of their own. The make-level path that
+mended RTL. At this machine's rate the route stage should take about three
+and a half hours (8 min of hold step and pin access, the incremental
+pass's hour, then repair passes that took 38 min on the tenth pass's
+machine, passes 3 to 6 there), and the final stage and the top's sign-off
+about two more, so they take a session of their own. The make-level path that
 routes on without the cells when the hold step fails has not run.

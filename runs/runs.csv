@@ -235,3 +235,4 @@ newmarket_agg_route_8,droute_pass0,,,,,21043,
 newmarket_agg_route_8,droute_pass1,,,,,3983,
 newmarket_agg_route_8,eco_first_hs_fast,172.2,,-7.5,,,
 newmarket_agg_route_8,eco_first_hs_slow,-17.2,,-2.4,,,
+newmarket_agg_route_8,droute_resume_pass2_incremental,,,,,4706,

@@ -28,7 +28,7 @@ mended RTL: those runs stopped at the top's global route and during its
 first detailed route. Since then the top's detailed routing runs in two
 stages that each save their database, so that each fits a working session
 of the machine, and the first of them has run on the mended RTL (passes 0
-and 1, 21,043 and 3,983 violations, commit bcd108c,
+and 1, 21,043 and 3,983 violations, commit a84c55c,
 runs/newmarket_agg_route_8.rst). Its figures below, and the tenth pass's
 status that follows, belong to the RTL before the mends.
 
