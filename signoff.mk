@@ -20,6 +20,9 @@ SIGNOFF_LOGS = build/signoff_steps
 # trial, for example make signoff SIGNOFF_ROUTE_LAST_PASS=2, and sign-off
 # then lists the violations that remain.
 SIGNOFF_ROUTE_LAST_PASS =
+# AGG_TOP_ROUTE_STOP_AT=HH:MM in the environment makes the top's route
+# stage save its database and stop before a router pass that would not end
+# by then; make signoff run again goes on from there (flow/newmarket_agg/rules.mk).
 
 .PHONY: signoff
 signoff: SHELL := /bin/bash

@@ -37,6 +37,23 @@ set last_pass 64
 if {[info exists ::env(DROUTE_LAST_PASS)] && $::env(DROUTE_LAST_PASS) ne ""} {
   set last_pass $::env(DROUTE_LAST_PASS)
 }
+# A run that must end by a given time (DROUTE_STOP_AT, in seconds since
+# 1970) stops before a repair pass that would not end by then, by the
+# length of the pass before it and 10 min to write, ends the router and
+# writes the database to DROUTE_CHECKPOINT with a line "KEY PASS
+# VIOLATIONS" next to it (.txt for .odb), KEY (DROUTE_CHECKPOINT_KEY)
+# naming the run's inputs; it then fails, having no finished route.
+set stop_at ""
+if {[info exists ::env(DROUTE_STOP_AT)] && $::env(DROUTE_STOP_AT) ne ""} {
+  set stop_at $::env(DROUTE_STOP_AT)
+  set checkpoint [setting DROUTE_CHECKPOINT]
+  set checkpoint_key [setting DROUTE_CHECKPOINT_KEY]
+}
+# A run goes on from such a database with it as DROUTE_IN, its pass as
+# DROUTE_FIRST_LAST_PASS and no delay cells: the incremental pass finds its
+# violations again. (A first pass in rip-up mode 0 would not: a router
+# started afresh has no violations on record, skips every clip and reports
+# none.)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $db_in 5_1_grt.sdc
@@ -179,17 +196,34 @@ log_cmd detailed_route -single_step_dr -output_drc $drc_report \
 puts "droute_rest: pass $first_pass in incremental mode"
 drt::step_dr {*}[pass_args [lindex $schedule 0] 3]
 set violations [detailed_route_num_drvs]
-puts "droute_rest: pass $first_pass left $violations violations, [expr {[clock seconds] - $start}] s"
+set pass_end [clock seconds]
+set pass_length [expr {$pass_end - $start}]
+puts "droute_rest: pass $first_pass left $violations violations, $pass_length s"
+set done_pass $first_pass
 # The schedule's first three rows rip up every net of a clip. On routed
 # wires a router started afresh runs them in incremental mode, where a
 # second such pass only routes nets that have no wires (none are left
 # after the first), so the repair passes start at the fourth row at the
 # earliest.
 for {set pass [expr {max($first_pass + 1, 3)}]} {$pass <= $last_pass && $violations > 0} {incr pass} {
+  if {$stop_at ne "" && [clock seconds] + $pass_length + 600 > $stop_at} {
+    drt::step_end
+    set line_file "[file rootname $checkpoint].txt"
+    file delete -force $line_file
+    write_db $checkpoint
+    set channel [open $line_file w]
+    puts $channel "$checkpoint_key $done_pass $violations"
+    close $channel
+    puts "droute_rest: stopped before pass $pass to end by the time set; $checkpoint holds pass $done_pass with $violations violations"
+    exit 3
+  }
   puts "droute_rest: pass $pass"
   drt::step_dr {*}[pass_args [lindex $schedule $pass]]
   set violations [detailed_route_num_drvs]
-  puts "droute_rest: pass $pass left $violations violations, [expr {[clock seconds] - $start}] s"
+  set pass_length [expr {[clock seconds] - $pass_end}]
+  set pass_end [clock seconds]
+  puts "droute_rest: pass $pass left $violations violations, [expr {$pass_end - $start}] s"
+  set done_pass $pass
 }
 drt::step_end
 # The count that the route stage's check reads, after the router's own end

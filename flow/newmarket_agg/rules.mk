@@ -279,20 +279,43 @@ droute-newmarket_agg: grt-newmarket_agg
 agg_top_droute_rest = $(AGG_TOP_BACKEND_ORFS) NUM_CORES=$(AGG_TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(AGG_TOP_DIR)/droute_rest.tcl
 
 # The rest of detailed routing, with the delay cells for hold, and fill
+#
+# With AGG_TOP_ROUTE_STOP_AT set in the environment to a time that date(1)
+# reads (for example AGG_TOP_ROUTE_STOP_AT=15:30 make signoff), the router
+# stops before a repair pass that would not end by then, saves its database
+# and the pass it holds (5_2_route_resume.odb and .txt) and the stage fails;
+# the next run of the stage with the same inputs goes on from there, with
+# one incremental pass that finds the violations again (about an hour on 14
+# threads on the machine of the eleventh pass). The time is read from the
+# environment so that it does not change the stage's hash.
+AGG_TOP_CHECKPOINT = $(AGG_TOP_RESULTS)/5_2_route_resume
 route-newmarket_agg: droute-newmarket_agg
 	@$(STAGE) route-newmarket_agg $(AGG_TOP_STAMPS)/route $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_ROUTE_INPUTS) -- \
 	  bash -c 'rm -f $(AGG_TOP_RESULTS)/5_2_route.odb $(AGG_TOP_RESULTS)/5_2_route_pre_eco.odb $(AGG_TOP_RESULTS)/5_3_*.odb \
-	      $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_REPORTS)/gate_detail_route.rpt $(AGG_TOP_REPORTS)/eco_hold* && \
-	    droute_rest() { $(agg_top_droute_rest) RUN_LOG_NAME_STEM=5_2_route DROUTE_IN=5_2_route_first.odb DROUTE_OUT=5_2_route.odb \
-	      DROUTE_FIRST_LAST_PASS=$(AGG_TOP_ROUTE_FIRST_LAST_PASS) DROUTE_LAST_PASS=$(AGG_TOP_ROUTE_LAST_PASS) "$$@" > /dev/null; } && \
-	    { droute_rest DROUTE_ECO_HOLD=1; route_status=$$?; \
+	      $(AGG_TOP_RESULTS)/5_route.odb $(AGG_TOP_REPORTS)/gate_detail_route.rpt && \
+	    key=$$(cat $(AGG_TOP_ROUTE_INPUTS) | sha1sum | cut -d" " -f1) && \
+	    stop_at=$$(test -z "$$AGG_TOP_ROUTE_STOP_AT" || date -d "$$AGG_TOP_ROUTE_STOP_AT" +%s) && \
+	    droute_rest() { $(agg_top_droute_rest) RUN_LOG_NAME_STEM=5_2_route DROUTE_OUT=5_2_route.odb \
+	      DROUTE_LAST_PASS=$(AGG_TOP_ROUTE_LAST_PASS) DROUTE_STOP_AT=$$stop_at DROUTE_CHECKPOINT=$(AGG_TOP_CHECKPOINT).odb \
+	      DROUTE_CHECKPOINT_KEY=$$key "$$@" > /dev/null; } && \
+	    if read saved_key saved_pass saved_violations 2> /dev/null < $(AGG_TOP_CHECKPOINT).txt && \
+	      test "$$saved_key" = "$$key" && test -s $(AGG_TOP_CHECKPOINT).odb; then \
+	      echo "route-newmarket_agg: going on from the database saved after pass $$saved_pass ($$saved_violations violations)" && \
+	      { test ! -f $(AGG_TOP_LOGS)/5_2_route.log || mv -f $(AGG_TOP_LOGS)/5_2_route.log $(AGG_TOP_LOGS)/5_2_route_to_pass_$$saved_pass.log; } && \
+	      droute_rest DROUTE_IN=5_2_route_resume.odb DROUTE_FIRST_LAST_PASS=$$saved_pass DROUTE_ECO_HOLD=0; \
+	    else \
+	      rm -f $(AGG_TOP_CHECKPOINT).odb $(AGG_TOP_CHECKPOINT).txt $(AGG_TOP_LOGS)/5_2_route_to_pass_*.log $(AGG_TOP_REPORTS)/eco_hold* && \
+	      droute_rest DROUTE_IN=5_2_route_first.odb DROUTE_FIRST_LAST_PASS=$(AGG_TOP_ROUTE_FIRST_LAST_PASS) DROUTE_ECO_HOLD=1; route_status=$$?; \
 	      sed -n "s/^post_drt: /route-newmarket_agg: /p" $(AGG_TOP_LOGS)/5_2_route.log; \
 	      if test $$route_status -ne 0 && test -f $(AGG_TOP_REPORTS)/eco_hold_worse.txt; then \
 	        echo "route-newmarket_agg: the delay cells failed ($$(cat $(AGG_TOP_REPORTS)/eco_hold_worse.txt)); routing on without them, and the count below is that of the later run" && \
 	        mv $(AGG_TOP_LOGS)/5_2_route.log $(AGG_TOP_LOGS)/5_2_route_eco_failed.log && \
-	        droute_rest DROUTE_ECO_HOLD=0; \
-	      else test $$route_status -eq 0; fi; } && \
-	    grep -h "^droute_rest: pass" $(AGG_TOP_LOGS)/5_2_route.log | sed "s/^droute_rest: /route-newmarket_agg: /" && \
+	        droute_rest DROUTE_IN=5_2_route_first.odb DROUTE_FIRST_LAST_PASS=$(AGG_TOP_ROUTE_FIRST_LAST_PASS) DROUTE_ECO_HOLD=0; \
+	      else test $$route_status -eq 0; fi; \
+	    fi || { grep -q "^droute_rest: stopped before pass" $(AGG_TOP_LOGS)/5_2_route.log && \
+	      echo "route-newmarket_agg: stopped by AGG_TOP_ROUTE_STOP_AT; $$(cut -d" " -f2 $(AGG_TOP_CHECKPOINT).txt) is the last pass saved, with $$(cut -d" " -f3 $(AGG_TOP_CHECKPOINT).txt) violations; run the stage again to go on"; \
+	      exit 1; } && \
+	    cat $(AGG_TOP_LOGS)/5_2_route_to_pass_*.log $(AGG_TOP_LOGS)/5_2_route.log 2> /dev/null | grep "^droute_rest: pass" | sed "s/^droute_rest: /route-newmarket_agg: /" && \
 	    $(AGG_TOP_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(AGG_TOP_PYTHON) flow/common/route_count.py $(AGG_TOP_LOGS)/5_2_route.log \
 	      --report $(AGG_TOP_REPORTS)/gate_detail_route.rpt; \

@@ -200,7 +200,7 @@ Other targets:
 | `make signoff-agg_lane` | full sign-off run of the lane |
 | `make synth-newmarket_agg`, `make place-newmarket_agg` | top synthesis and placement |
 | `make cts-newmarket_agg` ... `make final-newmarket_agg`, `make signoff-newmarket_agg` | top clock tree; global routing with its repair rounds (`grt-`); detailed routing in two stages that each save their database (`droute-`: the router's passes 0 and 1; `route-`: delay cells on the routed wires' hold misses, then the router's passes resumed on those wires to its end, and fill); threshold swaps for setup, GDS and sign-off |
-| `make signoff` | both levels from RTL to GDS, the sign-off of each (the lane's alongside the top's flow) and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss; the top's detailed routing runs to the router's own end (`make signoff SIGNOFF_ROUTE_LAST_PASS=N` stops the route stage after pass N, numbered from 0, for a shorter trial; the first stage of detailed routing always runs passes 0 and 1); a `make signoff` stopped part-way goes on from the last stage that saved its database when it is run again |
+| `make signoff` | both levels from RTL to GDS, the sign-off of each (the lane's alongside the top's flow) and the own checks, every step even after a failure; the top is routed even when its entry check fails and taken to the GDS when detailed routing leaves violations, so that sign-off lists every miss; the top's detailed routing runs to the router's own end (`make signoff SIGNOFF_ROUTE_LAST_PASS=N` stops the route stage after pass N, numbered from 0, for a shorter trial; the first stage of detailed routing always runs passes 0 and 1); a `make signoff` stopped part-way goes on from the last stage that saved its database when it is run again; with `AGG_TOP_ROUTE_STOP_AT=HH:MM` in the environment the route stage stops before a router pass that would not end by then, saves its database, and its next run goes on from it after one incremental pass |
 | `make check-own`, `make selftest-own` | own checks of the final layouts, and each check on a broken input |
 | `make handoff`, `make check-handoff`, `make selftest-handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels from the last sign-off in `build/handoff` (`HANDOFF_BUILD=` reads another build folder); the views read back against the netlists, and the check on a broken copy |
 | `make check-wells`, `make check-shift-cuts` | n-well taps of the top's GDS at every level (stands in for sign-off's wells item); proof that the shift-mode hold exceptions (top and flat) change no chain |
