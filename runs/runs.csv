@@ -236,3 +236,7 @@ newmarket_agg_route_8,droute_pass1,,,,,3983,
 newmarket_agg_route_8,eco_first_hs_fast,172.2,,-7.5,,,
 newmarket_agg_route_8,eco_first_hs_slow,-17.2,,-2.4,,,
 newmarket_agg_route_8,droute_resume_pass2_incremental,,,,,4706,
+newmarket_agg_route_9,droute_resume_pass2_incremental,,,,,4706,
+newmarket_agg_route_9,droute_resume_pass3,,,,,374,
+newmarket_agg_route_9,droute_resume_pass4,,,,,162,
+newmarket_agg_route_9,droute_resume_pass5,,,,,100,
