@@ -23,13 +23,15 @@ wires, and put the same 89 HB1xp67 cells at 74 endpoints. Then, on 14 threads:
    3                                 374      1:29:52    16:41:06
    4                                 162        40:21     3:45:47
    5                                 100        32:27     1:20:17
-   6            (17 at half its clips, 14:50)    57:41 to then
+   6                                  24      1:15:55     1:20:05
+   7                                  23        34:57       39:02
+   8                     (stopped)
 
 The hold step and the router's pin access took 8 min, as in the trial.
 Pass 3, the schedule's first repair row, cost more than pass 0 (1 h 13 min
 on 13 h 52 min of CPU in the first stage). From pass 4 on the passes ran
-on few threads: their CPU time over wall time is 5.6 in pass 4 and 2.5
-in pass 5, and the router's process read 100% of one core at 13:12 in
+on few threads: their CPU time over wall time is 5.6 in pass 4, 2.5 in
+pass 5 and 1.05 in pass 6, and the router's process read 100% of one core at 13:12 in
 pass 4, at 13:41 in pass 5 and at 14:33 in pass 6. In the tenth pass's
 route in one piece, passes 3 to 6 left 204, 1, 1 and 0 violations after
 pass 2's 3,459 (runs/newmarket_agg_signoff_9.rst); here pass 3 starts from the incremental pass's 4,706, and passes 3 to 5
@@ -45,13 +47,14 @@ the tenth pass. By kind: metal spacing 1,403, end-of-line keep-out 1,126,
 shorts 482, rechecks 455, end-of-line spacing 266, cut spacing 241; by
 layer M3 1,555, M2 936, M4 892. The later passes' markers were not read.
 
-The run was still in pass 6 at 14:51 UTC; its end is given below.
+The run was stopped at 15:47 UTC in pass 8, 5 h 47 min after it began,
+so that the work could land; no database of the route stage was saved.
 
 Stopping and going on
 ---------------------
 
 The route stage as run here writes its database only at the router's
-end, so a stop loses it all: this run's 5 h 30 min of routing is lost
+end, so a stop loses it all: this run's 5 h 40 min of routing is lost
 with it. Commit 22b1ae5 adds a time to stop by (``AGG_TOP_ROUTE_STOP_AT``
 in the environment): ``droute_rest.tcl`` ends the router before a repair
 pass that would not end by then, writes the database with a line that
@@ -88,7 +91,7 @@ What is open
 
 The route stage to the router's end, the final stage and both sign-offs
 on the mended RTL. At this run's rate the route stage takes more than
-5 h 30 min to pass 6 with 100 violations left, so it will take two working
+5 h 40 min to pass 8 with 23 violations left, so it will take two working
 sessions with a stop in between: the first run, with
 ``AGG_TOP_ROUTE_STOP_AT`` set, to about pass 6; the second, an incremental
 pass (about an hour) and the passes left, then the final stage and

@@ -240,3 +240,5 @@ newmarket_agg_route_9,droute_resume_pass2_incremental,,,,,4706,
 newmarket_agg_route_9,droute_resume_pass3,,,,,374,
 newmarket_agg_route_9,droute_resume_pass4,,,,,162,
 newmarket_agg_route_9,droute_resume_pass5,,,,,100,
+newmarket_agg_route_9,droute_resume_pass6,,,,,24,
+newmarket_agg_route_9,droute_resume_pass7,,,,,23,

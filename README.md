@@ -30,8 +30,9 @@ stages that each save their database, so that each fits a working session
 of the machine, and the first of them has run on the mended RTL (passes 0
 and 1, 21,043 and 3,983 violations, commit a84c55c,
 runs/newmarket_agg_route_8.rst). The second, the route stage, ran at
-commit 5656d2f to pass 6 of the router in 5 h 30 min (4,706, 374, 162 and
-100 violations after passes 2 to 5, the later passes mostly on one thread)
+commit 5656d2f to pass 8 of the router in 5 h 40 min (4,706, 374, 162,
+100, 24 and 23 violations after passes 2 to 7, the later passes mostly on
+one thread)
 and was stopped without a saved database; the route stage can now save
 its database at a set time and go on from it in a later run (commit
 22b1ae5, runs/newmarket_agg_route_9.rst). The figures below, and the tenth
@@ -140,7 +141,7 @@ pass; in the release runs on the mended RTL the same stages took 2.4 to
 tenth pass) would take about seven hours (runs/newmarket_agg_signoff_11.rst).
 The first of the two detailed-routing stages has run (2 h 48 min); the
 second, with the hold cells and the router's repair passes, reached pass
-6 with 100 violations in 5 h 30 min and was stopped, so it needs two
+8 with 23 violations in 5 h 40 min and was stopped, so it needs two
 sessions with a saved database between them; the final stage and sign-off
 remain (runs/newmarket_agg_route_8.rst, runs/newmarket_agg_route_9.rst). With it are open
 the top's figures, own checks and hand-off views on that RTL; the setup of
