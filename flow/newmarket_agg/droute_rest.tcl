@@ -11,16 +11,25 @@
 #     database makes it (the first pass of a run takes the router's
 #     boundary pins from clips at offset 0, and aborts at another offset);
 #     the router finds the violations there;
-#  2. the repair passes of the router's own schedule from the next pass on
+#  2. on the first part's database (DROUTE_FIRST_LAST_PASS 1), the
+#     schedule's third row (pass 2) in its own rip-up mode, which rips up
+#     every net of each clip at a new offset, as in a run in one piece;
+#  3. the repair passes of the router's own schedule from the next pass on
 #     (from its fourth row at the earliest), until no violation is left or
 #     the schedule ends (or DROUTE_LAST_PASS).
 # A router started afresh on a routed database makes its first three passes
 # in incremental mode whatever their schedule says, each taking as long as
 # a full pass (about 21 min on 14 threads on the tenth pass's machine,
-# run newmarket_agg_route_7); stepping through the schedule here makes one.
-# The passes keep the router's numbering of the schedule: the incremental
-# pass carries the number of the first pass not yet run, and the repair
-# passes take the rows after it.
+# run newmarket_agg_route_7); stepping through the schedule here makes one,
+# and then the third row as the schedule has it. In the tenth pass, routed
+# in one piece, that row and the next left 3,459 and 204 violations after
+# pass 1's 4,040; without it (commit 5656d2f, run newmarket_agg_route_9)
+# the repair rows took 374, 162, 100, 24 and 23 from the incremental
+# pass's 4,706 in 4 h 34 min, mostly on one thread. The passes keep the
+# router's numbering of the schedule: on the first part's database the
+# incremental pass is numbered after pass 1 and stands for no row of the
+# schedule; on a later part's database it carries the number of the first
+# pass not yet run, and the repair passes take the rows after it.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -193,19 +202,44 @@ if {$db_out ne "5_2_route.odb"} {
 set start [clock seconds]
 log_cmd detailed_route -single_step_dr -output_drc $drc_report \
   -output_maze $::env(RESULTS_DIR)/maze.log {*}$additional_args -drc_report_iter_step 5
-puts "droute_rest: pass $first_pass in incremental mode"
+# On the first part's database the incremental pass stands for no row:
+# pass 2 follows in its own rip-up mode
+set rip_up_row [expr {$first_pass <= 2}]
+if {$rip_up_row} {
+  set incremental_name "incremental pass after pass $first_last"
+  puts "droute_rest: $incremental_name"
+} else {
+  set incremental_name "pass $first_pass"
+  puts "droute_rest: $incremental_name in incremental mode"
+}
 drt::step_dr {*}[pass_args [lindex $schedule 0] 3]
 set violations [detailed_route_num_drvs]
 set pass_end [clock seconds]
 set pass_length [expr {$pass_end - $start}]
-puts "droute_rest: pass $first_pass left $violations violations, $pass_length s"
-set done_pass $first_pass
+puts "droute_rest: $incremental_name left $violations violations, $pass_length s"
+if {$rip_up_row} {
+  set done_pass $first_last
+  # A rip-up pass costs about half as much again as the incremental pass
+  # (1 h 31 min against 1 h 1 min in runs newmarket_agg_signoff_11_b and
+  # newmarket_agg_route_9)
+  set pass_length [expr {$pass_length * 3 / 2}]
+  set passes [list 2]
+} else {
+  set done_pass $first_pass
+  set passes {}
+}
 # The schedule's first three rows rip up every net of a clip. On routed
 # wires a router started afresh runs them in incremental mode, where a
 # second such pass only routes nets that have no wires (none are left
 # after the first), so the repair passes start at the fourth row at the
 # earliest.
-for {set pass [expr {max($first_pass + 1, 3)}]} {$pass <= $last_pass && $violations > 0} {incr pass} {
+for {set pass [expr {max($first_pass + 1, 3)}]} {$pass <= $last_pass} {incr pass} {
+  lappend passes $pass
+}
+foreach pass $passes {
+  if {$pass > $last_pass || $violations == 0} {
+    break
+  }
   if {$stop_at ne "" && [clock seconds] + $pass_length + 600 > $stop_at} {
     drt::step_end
     set line_file "[file rootname $checkpoint].txt"

@@ -315,7 +315,7 @@ route-newmarket_agg: droute-newmarket_agg
 	    fi || { grep -q "^droute_rest: stopped before pass" $(AGG_TOP_LOGS)/5_2_route.log && \
 	      echo "route-newmarket_agg: stopped by AGG_TOP_ROUTE_STOP_AT; $$(cut -d" " -f2 $(AGG_TOP_CHECKPOINT).txt) is the last pass saved, with $$(cut -d" " -f3 $(AGG_TOP_CHECKPOINT).txt) violations; run the stage again to go on"; \
 	      exit 1; } && \
-	    cat $(AGG_TOP_LOGS)/5_2_route_to_pass_*.log $(AGG_TOP_LOGS)/5_2_route.log 2> /dev/null | grep "^droute_rest: pass" | sed "s/^droute_rest: /route-newmarket_agg: /" && \
+	    cat $(AGG_TOP_LOGS)/5_2_route_to_pass_*.log $(AGG_TOP_LOGS)/5_2_route.log 2> /dev/null | grep -E "^droute_rest: (pass|incremental)" | sed "s/^droute_rest: /route-newmarket_agg: /" && \
 	    $(AGG_TOP_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(AGG_TOP_PYTHON) flow/common/route_count.py $(AGG_TOP_LOGS)/5_2_route.log \
 	      --report $(AGG_TOP_REPORTS)/gate_detail_route.rpt; \
