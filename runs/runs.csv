@@ -242,3 +242,14 @@ newmarket_agg_route_9,droute_resume_pass4,,,,,162,
 newmarket_agg_route_9,droute_resume_pass5,,,,,100,
 newmarket_agg_route_9,droute_resume_pass6,,,,,24,
 newmarket_agg_route_9,droute_resume_pass7,,,,,23,
+agg_lane_signoff_12,final_hs,67.4,0.0,6.6,,0,3591
+agg_lane_signoff_12,final_ls,445.1,0.0,6.6,,0,3591
+newmarket_agg_signoff_12,cts_hs_slow,-10.3,-313.7,7.5,,,
+newmarket_agg_signoff_12,cts_hs_fast,160.6,0.0,8.6,,,
+newmarket_agg_signoff_12,grt,,,,0,,
+newmarket_agg_signoff_12,grt_repaired_hs_slow,-27.7,-1022.3,19.2,,,
+newmarket_agg_signoff_12,grt_repaired_hs_fast,148.3,0.0,12.9,,,
+newmarket_agg_signoff_12,grt_repaired_shift_fast,530.5,0.0,15.0,,,
+newmarket_agg_signoff_12,grt_gate_hs_slow,-37.1,-1478.0,16.2,,,
+newmarket_agg_signoff_12,grt_gate_hs_fast,158.2,0.0,-0.8,,,
+newmarket_agg_signoff_12,droute_pass0,,,,,21043,

@@ -9,166 +9,152 @@ OpenROAD-flow-scripts as two levels: the lane partition `agg_lane`, hardened
 once and placed four times, and the top `newmarket_agg`. The core clock runs
 at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
-![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (tenth pass)](runs/newmarket_agg.png)
+![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (tenth pass, commit 3ad45ce, on the RTL before the mends below)](runs/newmarket_agg.png)
 
-**RTL mends after freeze (commits 0afaf94, 94414e0 and d5595cf,
-runs/newmarket_agg_signoff_10.rst).** Four faults were mended: a payload
-word reading as the sync pattern could keep a lane out of SYNC, a trailer
-sampled with lock low completed its slot, `cfg_ack` could rise during
-`core_rst_n`, and one side's reset could change fields that the lane's
-register handshake holds. Seven directed cases show the first three, and
-the crossing reasons give the fourth. The partition was laid out again on the mended
-RTL at the outline of freeze (commit d5595cf) and signed off again
-(SIGNOFF PASS, 27 checks, in the run that recorded its new figures; setup
-+67.4 ps at SS, hold +6.6 ps at FF), and two release runs since then
-reproduced that layout and its SIGNOFF PASS (28 checks, the record item
-among them) at commits d5c7c42 and 1f117a0
-(runs/newmarket_agg_signoff_11.rst). The top has not been laid out on the
-mended RTL: those runs stopped at the top's global route and during its
-first detailed route. Since then the top's detailed routing runs in two
-stages that each save their database, so that each fits a working session
-of the machine, and the first of them has run on the mended RTL (passes 0
-and 1, 21,043 and 3,983 violations, commit a84c55c,
-runs/newmarket_agg_route_8.rst). The second, the route stage, ran at
-commit 5656d2f to pass 8 of the router in 5 h 40 min (4,706, 374, 162,
-100, 24 and 23 violations after passes 2 to 7, the later passes mostly on
-one thread)
-and was stopped without a saved database; the route stage can now save
-its database at a set time and go on from it in a later run (commit
-22b1ae5, runs/newmarket_agg_route_9.rst). The figures below, and the tenth
-pass's status that follows, belong to the RTL before the mends.
+## Status
 
-**Tenth pass, commit 3ad45ce (run newmarket_agg_signoff_9).** The lane
-partition is signed off (SIGNOFF PASS, 28 checks). The top reads SIGNOFF
-OPEN: everything that fails stands on a pending row, and every such row
-is a `tool:` row or the record row, so it is still not signed off. Its setup
-and hold meet in HS and LS at every corner, and in shift everywhere but
-the partitions' lane-tree chain ends (setup +2.4 ps at SS in HS, hold
-+15.1 ps at SS and +3.1 ps at FF on sign-off's extraction), closed on the
-routed wires: 52 HB1xp67 cells at 47 endpoints, added inside the
-detailed-routing step, whose router then ran again to a clean end, among
-them the port paths that flat timing reads closest to a hold miss in
-shift; and 160 threshold swaps, which keep every cell's outline, pins and
-wires (126 RVT cells to LVT on setup paths, 34 cells that carry `scan_clk`
-to the partitions to SLVT). All 12 own checks pass, flat timing over both
-levels among them. What stays open at the top is on `tool:` rows and the
-record row:
+**Lane partition (`agg_lane`): signed off on the current RTL.** Its
+layout of commit d5595cf, at the outline of RTL freeze: 22,705 cells, setup
++67.4 ps at SS, hold +6.6 ps at FF. The latest release run, from an empty
+build folder on a new machine at commit 125afa6, made that layout again
+figure for figure and signed it off: SIGNOFF PASS, 29 checks, the record
+item 17 of 17 (run newmarket_agg_signoff_12,
+runs/newmarket_agg_signoff_12.rst), as the runs at d5c7c42 and 1f117a0
+had (runs/newmarket_agg_signoff_11.rst).
 
-- In shift, sign-off times the partitions by their HS view, which relates
-  the lane-tree chain ends to the lane clocks, and its port-budget check
-  cannot see the partitions' registers (`tool:` rows). Flat timing stands
-  in for both.
-- LVS wells (a `tool:` row; `make check-wells` stands in) and the record
-  row, which waits for a top that passes.
+**Top (`newmarket_agg`): not laid out or signed off on the current RTL.**
+The last finished layout of the top is that of commit 3ad45ce (the tenth
+pass, run newmarket_agg_signoff_9), which read SIGNOFF OPEN with every
+open item on a `tool:` row or the record row. Its RTL, and the hand-off
+views written from it, have four faults that the current RTL mends
+(commits 0afaf94, 94414e0 and d5595cf; the reasons and the tests are in
+runs/newmarket_agg_signoff_10.rst). They stay open until the top is laid
+out and signed off on the current RTL:
 
-The pass is one `make signoff`, straight through, in a clean clone of
-3ad45ce whose build folder was empty at its start, 16:49 to 21:20 UTC:
-4 h 31 min (runs/newmarket_agg_signoff_9.rst). Its flow files are those
-of the ninth pass's final stage and sign-off (commit ba84dfa), and every
-sign-off figure of both levels came out as the ninth pass's. Detailed
-routing ran to the router's own end twice: 2 h 6 min 35 s to a clean
-first route, then the post-route hold step, 45 min 44 s with the router's
-second run, both on 14 threads. The hand-off views were written from this
-pass and read back (18 views), and the pin-order check passed at all 390
-pins on its layout.
+1. Sync hunt (serious). A payload word that goes on the line as the sync
+   pattern, as it does in every superframe of a still scene, keeps the
+   lane out of SYNC: six superframes after lock LANE_STATUS reads 0x1 and
+   nothing has been delivered, against "streams flow again within two
+   superframes" (requirements; specification, Sync hunt and lock).
+2. Trailer sampled with lock low (serious). A slot whose trailer comes
+   with the lock's fall completes with that word's line flags and CRC
+   verdict instead of an abort entry (specification, Sync hunt and lock).
+3. `cfg_ack` during `core_rst_n`. The acknowledge can rise up to two
+   `cfg_clk` cycles into the core reset for a write that the reset then
+   clears (interface, Where requests meet).
+4. Lane register handshake. A reset of one side alone can change fields
+   that the other side still samples, so a LANE_SCHED write can land
+   partly cleared in another slot.
 
-Own checks: 12 of 12 pass, among them the flat clock check (core skew
-96.7 ps, insertion 585.0 ps at SS), both scan-shift checks and the rate
-switches on both final netlists. Flat timing over both levels meets in
-every mode at SS, TT and FF (worst hold +2.7 ps at FF in HS and LS; in
-shift +16.6 ps at SS, +15.2 ps at TT and +4.3 ps at FF, where the eighth
-pass read -8.1 ps at ten `isp_ready` paths at SS).
+In run newmarket_agg_signoff_12 the top's stages from synthesis to global
+route repeated run newmarket_agg_signoff_11_b's figures, and the first
+stage of detailed routing left 21,043 violations after pass 0 in 1 h 7 min,
+as in that run; the run was stopped during pass 1 so that the work could
+land, and its build folder holds the global route
+(runs/newmarket_agg_signoff_12.rst).
 
-Release 1.0 (commit ed26521, runs/newmarket_agg_signoff_5.rst) is the last
-release; its top read SIGNOFF FAIL with setup -17.3 ps and the scan link's
-hold -28.8 ps open.
+On the current machines (15 cores at 2.0 GHz) the top's detailed routing
+is longer than a working session: its first stage (the router's passes 0
+and 1) took 2 h 48 min, and its route stage (delay cells for hold, then
+the router's repair passes) reached pass 8 with 23 violations in 5 h
+40 min (runs/newmarket_agg_route_8.rst, runs/newmarket_agg_route_9.rst).
+Each stage saves its database, and with `AGG_TOP_ROUTE_STOP_AT=HH:MM` the
+route stage saves its database before a pass that would not end by then,
+so that the next `make signoff` goes on from it. The route stage now
+steps the router's third row (a rip-up of every net of each clip) after
+its incremental pass, as a router run in one piece does; it has not run
+on the top in that order (commit 43ccc2b, runs/newmarket_agg_signoff_12.rst).
+
+Open:
+
+- The top's layout and sign-off on the current RTL, and with them its
+  figures, own checks, hand-off views and pin-order check.
+- Setup of the `isp_ready` paths into the ISP stage's registers: -37.1 ps
+  at SS at the entry check of detailed routing (runs
+  newmarket_agg_signoff_11_b and newmarket_agg_signoff_12), against -20 ps
+  to enter; the final stage's
+  threshold swaps work on the routed top only.
+- Router time: most of the top's routing time goes to the stream
+  counters' register array in the east leg, where 83 to 85% of the
+  markers after pass 1 lie (runs/newmarket_agg_route_5.rst to
+  runs/newmarket_agg_route_9.rst); no placement change tried so far paid
+  for its cost in setup.
+- `tool:` rows at the top: in shift, sign-off times the partitions by
+  their HS view, and its port-budget check cannot see the partitions'
+  registers (flat timing, `make check-own`, stands in for both); LVS wells
+  does not count the partitions' taps (`make check-wells` stands in). The
+  record row waits for a top that passes.
+- At a release, extra benches do not count for mutants: the partition's
+  own bench alone catches 24 of 30 (80%), under the bar of 26 of 30, and
+  the top's 26 of 30; control mutants 17 of 20 and 18 of 20 (continuous
+  integration at commit 125afa6). The directed cases that catch the rest
+  run as an extra bench because the bench has its twelve runs.
+- Mutant survivors with every bench: partition 7, 9 and 108 (108 is
+  undecided by the proof), top 5, 24, 26 and 96 (continuous integration at
+  commit 125afa6).
 
 **RTL freeze: commit 412c7f4.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review or a
-failing test, recorded in `runs/` with the change. The RTL changed after
-freeze at commits 0afaf94, 94414e0 and d5595cf, for the four faults that
-runs/newmarket_agg_signoff_10.rst records.
+failing test, recorded in `runs/` with the change; the changes since
+freeze are those of commits 0afaf94, 94414e0 and d5595cf above.
 
 ## Targets and results
 
-Figures are from the tenth pass, commit 3ad45ce
-(runs/newmarket_agg_signoff_9.rst), unless another run is named. Timing
+Figures of the top's layout are from the tenth pass, commit 3ad45ce
+(runs/newmarket_agg_signoff_9.rst), whose RTL has the four faults above;
+figures of the partition's layout are from its layout on the current RTL
+(commit d5595cf); the bench, coverage and mutant figures are from
+continuous integration on the current RTL (commit 125afa6). Timing
 includes 5% derates and 3% setup uncertainty; sign-off figures are on
 extracted parasitics at every corner.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition size | about 23,000 cells | 22,705 cells at 22 contexts (synthesis count; 22,320 before the mends) | lane synthesis at d5595cf; synthesis count, 9bb4975 |
+| Partition size | about 23,000 cells | 22,705 cells at 22 contexts (synthesis count) | lane synthesis at d5595cf; synthesis count, 9bb4975 |
 | Top's own size | about 15,000 cells | 19,051 cells | top sign-off in the tenth pass |
 | Whole design | about 107,000 cells, 18 SRAMs | 108,331 cells, 18 SRAMs | both above |
-| Starting utilization | partition 54%, top 52% | partition 55.8% at the outline of freeze (53.9% before the mends); top 52.1% | lane floorplan check at d5595cf; top floorplan check, a6b9ed6 |
+| Starting utilization | partition 54%, top 52% | partition 55.8% at the outline of freeze; top 52.1% | lane floorplan check at d5595cf; top floorplan check, a6b9ed6 |
 | Channels between partitions | at most 12 um | 10.15 um | floorplan check, a6b9ed6 |
-| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2 (also at d5595cf), 92,043 um2 | sign-off goals in the tenth pass and the partition's at d5595cf |
-| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off at d5595cf: setup +67.4 ps at SS, hold +6.6 ps at FF); top met in HS and LS at SS, TT and FF (setup +2.4 ps at SS, hold +3.1 ps at FF) and in shift but for the partitions' lane-tree chain ends, which sign-off times with the HS view (`tool:` rows); release 1.0: setup -17.3 ps, hold -28.8 ps | lane and top sign-off in the tenth pass |
+| Die area (outline at RTL freeze) | partition 7,886 um2, top 92,050 um2 | 7,886 um2, 92,043 um2 | sign-off goals in the tenth pass and the partition's at d5595cf |
+| Setup and hold, routed, all modes, SS and FF | 0 ps or more | partition met (sign-off at d5595cf: setup +67.4 ps at SS, hold +6.6 ps at FF); top met in HS and LS at SS, TT and FF (setup +2.4 ps at SS, hold +3.1 ps at FF) and in shift but for the partitions' lane-tree chain ends, which sign-off times with the HS view (`tool:` rows) | lane and top sign-off in the tenth pass |
 | Lane clock insertion, skew | 350 ps, 80 ps | at most 299.1 ps, 25.8 ps (flat, SS) | check-clocks in the tenth pass |
-| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.0 ps, 96.7 ps (fifth pass: 597.1 ps, 110.1 ps) | check-clocks in the tenth pass |
-| Clock-pin slew at typical | 60 ps | top 46.0 ps (fifth pass: 71.1 ps at 10 pins); partition met (sign-off) | top and lane sign-off in the tenth pass |
+| Core clock insertion, skew (flat, slow corner) | 600 ps, 100 ps | 585.0 ps, 96.7 ps | check-clocks in the tenth pass |
+| Clock-pin slew at typical | 60 ps | top 46.0 ps; partition met (sign-off) | top and lane sign-off in the tenth pass |
 | SLVT share | at most 28% | partition 0%; top 0.1% (34 SLVT cells, the post-route swaps of its `scan_clk` delay stages to the partitions; 126 LVT cells) | check-vt in the tenth pass |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.59% (d5595cf); top 1.33% (VDD) | lane and top sign-off in the tenth pass |
 | Power in HS, sustained workload (TT) | reported | partition 23.9 mW (d5595cf); whole hub 141.3 mW, 135.6 mW of it in the macros (partitions and SRAMs, each SRAM taken as 2 mW) | lane and top sign-off in the tenth pass |
 | DRC, LVS, routing | no marker beyond a stock block's | partition: pass; top: routing, DRC and LVS shorts pass; LVS wells fails on the partitions' taps, which sign-off does not count (`tool:` row), and `make check-wells` passes | lane and top sign-off, check-wells, tenth pass |
-| Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | lane and top sign-off (bench) |
-| Bypass latency without contention | at most 7 core cycles | 5 | lane and top sign-off (bench) |
-| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125), at the glitch-free and test muxes, on the RTL and on both final netlists at zero delay (Verilator takes no SDF) | check-switch and check-switch-netlist in the release 1.0 run; both pass in the tenth pass |
+| Throughput, full four-lane load | 100% of offered payload | 100% in HS and LS | bench at both levels, CI at 125afa6 |
+| Bypass latency without contention | at most 7 core cycles | 5 | bench at both levels, CI at 125afa6 |
+| Rate switch: narrowest pulse at a glitch-free mux | 45% of the faster period | core 0.500 ns (0.45), lanes 1.250 ns (1.125), at the glitch-free and test muxes, on the RTL and on both final netlists at zero delay (Verilator takes no SDF) | check-switch and check-switch-netlist in the tenth pass |
 | Rate switch: streams flow again | within two superframes | met in ten switches on the RTL and on both final netlists | bench rate_switch, check-switch-netlist |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 19 of 20 at d5595cf; top 27 of 30, 19 of 20 (with the extra bench of directed cases); the survivors are listed in runs/newmarket_agg_signoff_4.rst | lane and top sign-off in the tenth pass |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.6% and 99.5% | lane and top sign-off in the tenth pass |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20, both with the extra bench of directed cases; with the design's own bench alone, which binds at a release, partition 24 of 30 (under the bar) and 17 of 20, top 26 of 30 and 18 of 20 | CI at 125afa6 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.6% and 99.5% | CI at 125afa6 |
 | Control outputs known after reset (Icarus) | no X | met in HS and LS | check-four-state in the tenth pass |
 
 What is closed: the specification, interface, review table and integration
-guide; the RTL of both levels at full size, frozen, with the four mends after freeze; the reference model and
-the twelve-run testbench, with the mutation and coverage bars met and
-coverage in CI; constraints for the three modes at both levels, with the
-top's PHY budget counted from the partitions' lane registers; the lane
-partition from RTL to GDS with SIGNOFF PASS; the top's clock tree (flat
-skew, insertion and clock-pin slew within their limits), its power grid,
-detailed routing to the router's own end with no violation, DRC, routing
-and LVS shorts; the top's setup and hold on the routed wires, by delay cells
-inside the routing step and threshold swaps in the final stage; the
-hand-off views (written from the tenth pass and read back) and the
-pin-order tables, which the tenth pass's final layout matches at all 390
-pins.
+guide; the RTL of both levels at full size, frozen, with the four mends
+after freeze; the reference model and the twelve-run testbench with its
+directed cases, coverage in CI; constraints for the three modes at both
+levels, with the top's PHY budget counted from the partitions' lane
+registers; the lane partition from RTL to GDS with SIGNOFF PASS on the
+current RTL; and, on the RTL before the mends (tenth pass), the top's clock
+tree, power grid, detailed routing, setup and hold on the routed wires,
+hand-off views and pin-order tables.
 
-What is open: the top's layout and sign-off on the mended RTL, which
-`make signoff` from a clean build folder gave in 4 h 31 min in the tenth
-pass; in the release runs on the mended RTL the same stages took 2.4 to
-2.8 times as long, so that the top's route stage alone (2 h 52 min in the
-tenth pass) would take about seven hours (runs/newmarket_agg_signoff_11.rst).
-The first of the two detailed-routing stages has run (2 h 48 min); the
-second, with the hold cells and the router's repair passes, reached pass
-8 with 23 violations in 5 h 40 min and was stopped, so it needs two
-sessions with a saved database between them; the final stage and sign-off
-remain (runs/newmarket_agg_route_8.rst, runs/newmarket_agg_route_9.rst). With it are open
-the top's figures, own checks and hand-off views on that RTL; the setup of
-the `isp_ready` paths into the ISP stage's registers, which read -37.1 ps
-at SS at the entry check of detailed routing in run
-newmarket_agg_signoff_11_b, against -20 ps to enter; the `tool:`
-items, and with them SIGNOFF PASS at the top and its record row. Setup at SS in HS has 2.4 ps to spare, at `isp_ready` into
-`u_counters.update_context[2]`, where the routing step's delay cell for
-flat shift hold sits. The first detailed route takes about 2 h 7 min on
-14 threads, not the hour that is the aim: each run of the router costs
-its first two passes, 21 to 35 min each whatever is left to fix, so the
-tenth pass's post-route hold step's second run cost 43 min (the route
-stage now makes one such pass for the hold cells and its resumption
-together, runs/newmarket_agg_route_8.rst), and the first route's
-passes 2 and 3 cost 52 min for the 4,040 violations that pass 1 leaves
-(runs/newmarket_agg_route_5.rst). Those passes spend most of their time in
-the stream counters' register array in the east leg, where 85% of pass 1's
-markers lie; spreading it (a placement density of 0.45, or cell padding)
-saved at most about a sixth of pass 0's CPU and cost setup, so neither is in
-the flow (runs/newmarket_agg_route_6.rst). A router worker there costs about
-10 s against 3 s in the partition: it holds some 38 clock nets, because each
-of the 88 counter pairs' gated clocks spans the array while placement gathers
-the registers by bit, and a lattice of rows per pair shortens those clocks by
-42% but lengthens the data nets and costs 8 ps of setup at global route
-(runs/newmarket_agg_route_7.rst).
+Steps of run newmarket_agg_signoff_12 (commit 125afa6, empty build folder,
+15 cores at 2.0 GHz):
 
-Tenth pass, top steps:
+| Step | Time | Result |
+|---|---|---|
+| Partition, synthesis to final stage and views, 8 threads | 1 h 51 min 52 s | setup +67.4 ps at SS, hold +6.6 ps at FF |
+| Partition sign-off, 6 threads, alongside the top | 40 min 10 s | SIGNOFF PASS, 29 checks, record 17 of 17 |
+| Top, synthesis to placement, 4 threads | 14 min 33 s | |
+| Top, clock tree | 12 min 15 s | skew 122.8 ps, insertion 596.4 ps on placement parasitics |
+| Top, global route and five repair rounds | 19 min 9 s | no overflow; entry check setup -37.1 ps at SS (fails; routed on) |
+| Top, detailed routing passes 0 and 1, 14 threads | pass 0: 1 h 7 min; pass 1 stopped unfinished | 21,043 violations after pass 0 |
+
+Steps of the top in the tenth pass (commit 3ad45ce, RTL before the mends), on a machine where the same stages took 2.4 to 2.8 times less time than on the current ones (runs/newmarket_agg_signoff_11.rst):
 
 | Step | Time | Result |
 |---|---|---|
