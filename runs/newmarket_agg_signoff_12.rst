@@ -1,5 +1,5 @@
-Release run on a new machine: the partition signs off again, the top reaches detailed routing
-=============================================================================================
+Release run on a new machine: the partition signs off again, the top's first detailed-routing stage ends
+========================================================================================================
 
 The machine of the earlier runs on the mended RTL was replaced before this
 run, and its build folder with it, so nothing was up to date: this run
@@ -65,11 +65,13 @@ and newmarket_agg_route_8 (their wall times 53 min 52 s and 1 h 12 min
 47 s). Pass 1 began at 02:18 UTC; continuous integration ran beside it at
 the lowest priority from 02:15 to 02:41.
 
-Pass 1 had reached 20% of its workers with 18,735 violations on record
-after 25 min 49 s. The run was stopped during pass 1 so that the work
-could land; the first stage writes its database only after pass 1, so its
-routing is lost, and the next ``make signoff`` in this build folder starts
-again from the global route's database.
+Pass 1 left 3,983 violations in 1 h 31 min 20 s of wall time and 17 h
+6 min of CPU, again the count of both earlier runs (1 h 31 min 11 s in
+run newmarket_agg_signoff_11_b). The stage wrote ``5_2_route_first.odb``
+and ended at 03:45 UTC after 9,700 s. The route stage then started with
+the order of passes of commit 43ccc2b (below); it was stopped 35 s later,
+while it read the database, so that the work could land, and has no
+result.
 
 The route stage's order of passes
 ---------------------------------

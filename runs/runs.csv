@@ -253,3 +253,4 @@ newmarket_agg_signoff_12,grt_repaired_shift_fast,530.5,0.0,15.0,,,
 newmarket_agg_signoff_12,grt_gate_hs_slow,-37.1,-1478.0,16.2,,,
 newmarket_agg_signoff_12,grt_gate_hs_fast,158.2,0.0,-0.8,,,
 newmarket_agg_signoff_12,droute_pass0,,,,,21043,
+newmarket_agg_signoff_12,droute_pass1,,,,,3983,

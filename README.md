@@ -48,14 +48,14 @@ out and signed off on the current RTL:
 
 In run newmarket_agg_signoff_12 the top's stages from synthesis to global
 route repeated run newmarket_agg_signoff_11_b's figures, and the first
-stage of detailed routing left 21,043 violations after pass 0 in 1 h 7 min,
-as in that run; the run was stopped during pass 1 so that the work could
-land, and its build folder holds the global route
+stage of detailed routing (passes 0 and 1) left 21,043 and 3,983
+violations, as in that run, in 2 h 42 min; its database is the start of
+the route stage, which has not run in this build folder
 (runs/newmarket_agg_signoff_12.rst).
 
 On the current machines (15 cores at 2.0 GHz) the top's detailed routing
 is longer than a working session: its first stage (the router's passes 0
-and 1) took 2 h 48 min, and its route stage (delay cells for hold, then
+and 1) took 2 h 42 min in that run, and its route stage (delay cells for hold, then
 the router's repair passes) reached pass 8 with 23 violations in 5 h
 40 min (runs/newmarket_agg_route_8.rst, runs/newmarket_agg_route_9.rst).
 Each stage saves its database, and with `AGG_TOP_ROUTE_STOP_AT=HH:MM` the
@@ -152,9 +152,9 @@ Steps of run newmarket_agg_signoff_12 (commit 125afa6, empty build folder,
 | Top, synthesis to placement, 4 threads | 14 min 33 s | |
 | Top, clock tree | 12 min 15 s | skew 122.8 ps, insertion 596.4 ps on placement parasitics |
 | Top, global route and five repair rounds | 19 min 9 s | no overflow; entry check setup -37.1 ps at SS (fails; routed on) |
-| Top, detailed routing passes 0 and 1, 14 threads | pass 0: 1 h 7 min; pass 1 stopped unfinished | 21,043 violations after pass 0 |
+| Top, detailed routing passes 0 and 1, 14 threads | 2 h 41 min 40 s (pass 0 1 h 7 min, pass 1 1 h 31 min) | 21,043 and 3,983 violations |
 
-Steps of the top in the tenth pass (commit 3ad45ce, RTL before the mends), on a machine where the same stages took 2.4 to 2.8 times less time than on the current ones (runs/newmarket_agg_signoff_11.rst):
+Steps of the top in the tenth pass (commit 3ad45ce, RTL before the mends), on a machine where the same stages ran 2.4 to 2.8 times as fast as on the current ones (runs/newmarket_agg_signoff_11.rst):
 
 | Step | Time | Result |
 |---|---|---|
