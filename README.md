@@ -49,9 +49,8 @@ out and signed off on the current RTL:
 In run newmarket_agg_signoff_12 the top's stages from synthesis to global
 route repeated run newmarket_agg_signoff_11_b's figures, and the first
 stage of detailed routing (passes 0 and 1) left 21,043 and 3,983
-violations, as in that run, in 2 h 42 min; its database is the start of
-the route stage, which has not run in this build folder
-(runs/newmarket_agg_signoff_12.rst).
+violations, as in that run, in 2 h 42 min; the route stage has not yet
+run on that database (runs/newmarket_agg_signoff_12.rst).
 
 On the current machines (15 cores at 2.0 GHz) the top's detailed routing
 is longer than a working session: its first stage (the router's passes 0
