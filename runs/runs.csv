@@ -254,3 +254,30 @@ newmarket_agg_signoff_12,grt_gate_hs_slow,-37.1,-1478.0,16.2,,,
 newmarket_agg_signoff_12,grt_gate_hs_fast,158.2,0.0,-0.8,,,
 newmarket_agg_signoff_12,droute_pass0,,,,,21043,
 newmarket_agg_signoff_12,droute_pass1,,,,,3983,
+agg_lane_signoff_13,final_hs,67.4,0.0,6.6,,0,3591
+agg_lane_signoff_13,final_ls,445.1,0.0,6.6,,0,3591
+newmarket_agg_signoff_13,cts_hs_slow,-10.3,-313.7,7.5,,,
+newmarket_agg_signoff_13,cts_hs_fast,160.6,0.0,8.6,,,
+newmarket_agg_signoff_13,grt,,,,0,,
+newmarket_agg_signoff_13,grt_repaired_hs_slow,-27.7,-1022.3,19.2,,,
+newmarket_agg_signoff_13,grt_repaired_hs_fast,148.3,0.0,12.9,,,
+newmarket_agg_signoff_13,grt_repaired_shift_fast,530.5,0.0,15.0,,,
+newmarket_agg_signoff_13,grt_gate_hs_slow,-37.1,-1478.0,16.2,,,
+newmarket_agg_signoff_13,grt_gate_hs_fast,158.2,0.0,-0.8,,,
+newmarket_agg_signoff_13,droute_pass0,,,,,21043,
+newmarket_agg_signoff_13,droute_pass1,,,,,3983,
+newmarket_agg_signoff_13,droute_resume_incremental,,,,,4706,
+newmarket_agg_signoff_13,droute_resume_pass2,,,,,3517,
+newmarket_agg_signoff_13,droute_resume_pass3,,,,,326,
+newmarket_agg_signoff_13,droute_resume_pass4,,,,,123,
+newmarket_agg_signoff_13,droute_resume_pass5,,,,,53,
+newmarket_agg_signoff_13,droute_resume_pass6,,,,,21,
+newmarket_agg_signoff_13,droute_resume_pass7,,,,,8,
+newmarket_agg_signoff_13,droute_resume_pass8,,,,,6,
+newmarket_agg_signoff_13,droute_resume_pass9,,,,,6,
+newmarket_agg_signoff_13,droute_resume_pass10,,,,,5,
+newmarket_agg_signoff_13,droute_resume_pass11,,,,,5,
+newmarket_agg_signoff_13,droute_resume_pass12,,,,,0,
+newmarket_agg_signoff_13,eco_vt_hs_slow,13.5,0.0,5.2,,,
+newmarket_agg_signoff_13,eco_vt_hs_fast,177.2,0.0,3.1,,,
+newmarket_agg_signoff_13,final_hs_slow,13.5,0.0,5.2,,,

@@ -9,27 +9,34 @@ OpenROAD-flow-scripts as two levels: the lane partition `agg_lane`, hardened
 once and placed four times, and the top `newmarket_agg`. The core clock runs
 at 1.0 GHz in HS mode and 500 MHz in LS mode.
 
-![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (tenth pass, commit 3ad45ce, on the RTL before the mends below)](runs/newmarket_agg.png)
+![Final top level, cells coloured by unit: four lane partitions along the south edge, the top's logic and SRAMs in the east leg, the PHY common block's notch at the northwest (run newmarket_agg_signoff_13, commit c7d203c, on the current RTL, routed and through the final stage, not yet signed off)](runs/newmarket_agg.png)
 
 ## Status
 
 **Lane partition (`agg_lane`): signed off on the current RTL.** Its
 layout of commit d5595cf, at the outline of RTL freeze: 22,705 cells, setup
 +67.4 ps at SS, hold +6.6 ps at FF. The latest release run, from an empty
-build folder on a new machine at commit 125afa6, made that layout again
-figure for figure and signed it off: SIGNOFF PASS, 29 checks, the record
-item 17 of 17 (run newmarket_agg_signoff_12,
-runs/newmarket_agg_signoff_12.rst), as the runs at d5c7c42 and 1f117a0
-had (runs/newmarket_agg_signoff_11.rst).
+build folder on a new machine at commit c7d203c, made that layout again
+figure for figure and signed it off: SIGNOFF PASS, 29 checks, the record item 17 of 17 (run
+newmarket_agg_signoff_13, runs/newmarket_agg_signoff_13.rst), as the runs
+at 125afa6, d5c7c42 and 1f117a0 had.
 
-**Top (`newmarket_agg`): not laid out or signed off on the current RTL.**
-The last finished layout of the top is that of commit 3ad45ce (the tenth
-pass, run newmarket_agg_signoff_9), which read SIGNOFF OPEN with every
-open item on a `tool:` row or the record row. Its RTL, and the hand-off
-views written from it, have four faults that the current RTL mends
-(commits 0afaf94, 94414e0 and d5595cf; the reasons and the tests are in
-runs/newmarket_agg_signoff_10.rst). They stay open until the top is laid
-out and signed off on the current RTL:
+**Top (`newmarket_agg`): routed on the current RTL, not signed off.**
+The latest release run (run newmarket_agg_signoff_13, commit c7d203c,
+runs/newmarket_agg_signoff_13.rst) routed the top on the current RTL
+with no violation and no antenna net, and its final stage met setup at SS
+in HS (+13.5 ps after 193 threshold swaps) and hold at FF (+3.1 ps).
+Its sign-off had not ended when the run was stopped so that the work
+could land, and has no verdict: of the sections that had ended, every
+item passed but the `tool:` rows (shift slack of the partitions' chain
+ends, LVS wells); routing, DRC and the record have no result, and the own
+checks, hand-off views and pin-order check were not run on it. Until the top is signed off on the current RTL, the last
+top layout taken through sign-off remains that of commit 3ad45ce (the tenth pass, run
+newmarket_agg_signoff_9), which read SIGNOFF OPEN with every open item on
+a `tool:` row or the record row. Its RTL, and the hand-off views written
+from it, have four faults that the current RTL mends (commits 0afaf94,
+94414e0 and d5595cf; the reasons and the tests are in
+runs/newmarket_agg_signoff_10.rst):
 
 1. Sync hunt (serious). A payload word that goes on the line as the sync
    pattern, as it does in every superframe of a still scene, keeps the
@@ -46,38 +53,44 @@ out and signed off on the current RTL:
    that the other side still samples, so a LANE_SCHED write can land
    partly cleared in another slot.
 
-In run newmarket_agg_signoff_12 the top's stages from synthesis to global
-route repeated run newmarket_agg_signoff_11_b's figures, and the first
-stage of detailed routing (passes 0 and 1) left 21,043 and 3,983
-violations, as in that run, in 2 h 42 min; the route stage has not yet
-run on that database (runs/newmarket_agg_signoff_12.rst).
+In that run, from an empty build folder on a machine of 15 cores at
+2.45 GHz, the top's stages from synthesis to global route repeated the
+figures of runs newmarket_agg_signoff_11_b and newmarket_agg_signoff_12,
+the first stage of detailed routing (the router's passes 0 and 1) left
+21,043 and 3,983 violations in 58 min, and the route stage (delay cells
+for hold, an incremental pass, the schedule's third row in its own rip-up
+mode, then the repair rows) took them to 4,706, 3,517, 326, 123, 53, 21,
+8, 6, 6, 5, 5 and 0 by pass 12 in 3 h 16 min. The route, from synthesis
+of the partition to the top's routed database, took 5 h 16 min.
 
-On the current machines (15 cores at 2.0 GHz) the top's detailed routing
-is longer than a working session: its first stage (the router's passes 0
-and 1) took 2 h 42 min in that run, and its route stage (delay cells for hold, then
-the router's repair passes) reached pass 8 with 23 violations in 5 h
-40 min (runs/newmarket_agg_route_8.rst, runs/newmarket_agg_route_9.rst).
 Each stage saves its database, and with `AGG_TOP_ROUTE_STOP_AT=HH:MM` the
 route stage saves its database before a pass that would not end by then,
-so that the next `make signoff` goes on from it. The route stage now
-steps the router's third row (a rip-up of every net of each clip) after
-its incremental pass, as a router run in one piece does; it has not run
-on the top in that order (commit 43ccc2b, runs/newmarket_agg_signoff_12.rst).
+so that the next `make signoff` goes on from it.
 
 Open:
 
-- The top's layout and sign-off on the current RTL, and with them its
-  figures, own checks, hand-off views and pin-order check.
-- Setup of the `isp_ready` paths into the ISP stage's registers: -37.1 ps
-  at SS at the entry check of detailed routing (runs
-  newmarket_agg_signoff_11_b and newmarket_agg_signoff_12), against -20 ps
-  to enter; the final stage's
-  threshold swaps work on the routed top only.
+- The top's sign-off on the current RTL, and with it its own checks,
+  hand-off views and pin-order check; its layout of run
+  newmarket_agg_signoff_13 is routed and through the final stage.
+- The `isp_ready` paths into the ISP stage's registers miss the entry
+  check of detailed routing (-37.1 ps at SS against -20 ps), and the flow
+  routes on; they are met on the routed wires after the final stage's
+  threshold swaps (+13.5 ps at SS in HS, run newmarket_agg_signoff_13).
 - Router time: most of the top's routing time goes to the stream
-  counters' register array in the east leg, where 83 to 85% of the
-  markers after pass 1 lie (runs/newmarket_agg_route_5.rst to
-  runs/newmarket_agg_route_9.rst); no placement change tried so far paid
-  for its cost in setup.
+  counters' register array in the east leg, where 87% of the markers
+  after pass 1 lie, and its last markers lie where the array's 88 row
+  clock gates sit: a box of about 15 by 22 um that held 1,013 of pass 1's
+  3,983 markers and every one of the 21 left after pass 6 (run
+  newmarket_agg_signoff_13). Spreading those gates further than the
+  clock-tree stage's 4 um2 of gates per 10 um bin has not been tried.
+- A stage target run by hand without the variables that `make signoff`
+  passes (`AGG_TOP_ROUTE_ANYWAY=1`) hashes a different command, so it runs
+  the top's first detailed-routing stage again; that stage deletes the
+  routed databases before its entry check, which then fails on the
+  `isp_ready` paths. `make image-final-newmarket_agg` run that way after
+  run newmarket_agg_signoff_13's final stage deleted its routed databases
+  (the final database, GDS and sign-off inputs were kept), so the next
+  `make signoff` in that build folder routes the top again.
 - `tool:` rows at the top: in shift, sign-off times the partitions by
   their HS view, and its port-budget check cannot see the partitions'
   registers (flat timing, `make check-own`, stands in for both); LVS wells
@@ -137,23 +150,29 @@ after freeze; the reference model and the twelve-run testbench with its
 directed cases, coverage in CI; constraints for the three modes at both
 levels, with the top's PHY budget counted from the partitions' lane
 registers; the lane partition from RTL to GDS with SIGNOFF PASS on the
-current RTL; and, on the RTL before the mends (tenth pass), the top's clock
-tree, power grid, detailed routing, setup and hold on the routed wires,
-hand-off views and pin-order tables.
+current RTL; on the current RTL, the top's detailed routing with no
+violation and its final stage's setup and hold at SS and FF in HS (run
+newmarket_agg_signoff_13, not yet signed off); and, on the RTL before the
+mends (tenth pass), the top's sign-off figures, hand-off views and
+pin-order tables.
 
-Steps of run newmarket_agg_signoff_12 (commit 125afa6, empty build folder,
-15 cores at 2.0 GHz):
+Steps of run newmarket_agg_signoff_13 (commit c7d203c, empty build folder,
+15 cores at 2.45 GHz):
 
 | Step | Time | Result |
 |---|---|---|
-| Partition, synthesis to final stage and views, 8 threads | 1 h 51 min 52 s | setup +67.4 ps at SS, hold +6.6 ps at FF |
-| Partition sign-off, 6 threads, alongside the top | 40 min 10 s | SIGNOFF PASS, 29 checks, record 17 of 17 |
-| Top, synthesis to placement, 4 threads | 14 min 33 s | |
-| Top, clock tree | 12 min 15 s | skew 122.8 ps, insertion 596.4 ps on placement parasitics |
-| Top, global route and five repair rounds | 19 min 9 s | no overflow; entry check setup -37.1 ps at SS (fails; routed on) |
-| Top, detailed routing passes 0 and 1, 14 threads | 2 h 41 min 40 s (pass 0 1 h 7 min, pass 1 1 h 31 min) | 21,043 and 3,983 violations |
+| Partition, synthesis to final stage and views, 8 threads | 44 min 7 s | setup +67.4 ps at SS, hold +6.6 ps at FF |
+| Partition sign-off, 6 threads, alongside the top | 18 min 48 s | SIGNOFF PASS, 29 checks, record 17 of 17 |
+| Top, synthesis to placement, 4 threads | 5 min 28 s | |
+| Top, clock tree | 5 min 16 s | skew 122.8 ps, insertion 596.4 ps on placement parasitics |
+| Top, global route and five repair rounds | 7 min 41 s | no overflow; entry check setup -37.1 ps at SS (fails; routed on) |
+| Top, detailed routing passes 0 and 1, 14 threads | 57 min 35 s (pass 0 21 min 37 s, pass 1 34 min 40 s) | 21,043 and 3,983 violations |
+| Top, route stage: delay cells for hold | 2 min 24 s | 89 HB1xp67 at 74 endpoints |
+| Top, route stage: router, 14 threads (incremental pass, pass 2, passes 3 to 12) | 3 h 12 min 50 s (24 min 21 s, 32 min 24 s, 2 h 16 min 5 s) | 4,706, 3,517, then 326, 123, 53, 21, 8, 6, 6, 5, 5 and 0 violations; no antenna net |
+| Top, route stage, all with fill | 3 h 15 min 43 s | |
+| Top, final stage (threshold swaps, fill, report, GDS) | 7 min 15 s | 193 swaps; setup +13.5 ps at SS, hold +3.1 ps at FF |
 
-Steps of the top in the tenth pass (commit 3ad45ce, RTL before the mends), on a machine where the same stages ran 2.4 to 2.8 times as fast as on the current ones (runs/newmarket_agg_signoff_11.rst):
+Steps of the top in the tenth pass (commit 3ad45ce, RTL before the mends), on a machine of about the same speed (its router's pass 1 took 34 min 38 s, that of run newmarket_agg_signoff_13 34 min 40 s; runs/newmarket_agg_route_7.rst):
 
 | Step | Time | Result |
 |---|---|---|
