@@ -144,7 +144,7 @@ Top, sign-off
 
 ``signoff-newmarket_agg`` (signoff 1.6d, 10 threads) started at 11:46 UTC
 and had not ended when the run was stopped so that the work could land;
-it has no verdict. The sections it had ended by 11:53 UTC, from its log:
+it has no verdict. The sections it had ended by 12:01 UTC, from its log:
 
 .. code-block:: text
 
@@ -164,17 +164,33 @@ it has no verdict. The sections it had ended by 11:53 UTC, from its log:
    PASS  power        13 of 13
    OPEN  lvs          6 of 7     wells: 1,204 n-wells reach no tap (tool: row; 1,196 in
                                  the tenth pass)
+   PASS  macros       15 of 15
+   PASS  routing      6 of 6
+   PASS  coverage     3 of 3
+   PASS  ir           2 of 2
+   PASS  equiv        6 of 6
+   FAIL  clocks       18 of 21   clock-pin slew at TT in hs, ls and shift: 67.4 ps against
+                                 60 ps, at 4 of 8,564 pins, the worst
+                                 u_counters.g_lane[3].g_stream[8].words_count[12]/CLK
+   PASS  constrained  26 of 26
+   PASS  exceptions   3 of 3
+   OPEN  sdc          37 of 40   input_delay in hs, ls and shift (tool: row)
    N/A   rebuilt, frozen, antenna
 
 Every slack item of HS and LS passed at the three corners. The shift
 items read as in the tenth pass (setup -2.925 ns at SS, scan_in[1] to
 u_lane0/scan_in[1]); flat timing, which stands in for them, and
-``make check-wells`` were not run on this layout. The sections after
-lvs (routing, DRC, the record and the rest) have no result.
+``make check-wells`` were not run on this layout. The clock-pin slew miss is
+the design's own: four registers of one row clock in the counter array
+see 67.4 ps at TT, where the tenth pass read 46.0 ps at its worst; it
+needs a repair of that row's clock drive, which was not made. The
+sections after sdc (DRC, the record and the rest) have no result.
 
 What is open
 ------------
 
+- Clock-pin slew at TT: 67.4 ps against 60 ps at 4 register clock pins
+  of one row clock of the counter array (sign-off's clocks section).
 - The top's sign-off on this layout: it had not ended when the run was
   stopped, so that the work could land, and has no verdict. The own
   checks, the hand-off views and the pin-order check were not run on it,

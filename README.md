@@ -28,8 +28,11 @@ with no violation and no antenna net, and its final stage met setup at SS
 in HS (+13.5 ps after 193 threshold swaps) and hold at FF (+3.1 ps).
 Its sign-off had not ended when the run was stopped so that the work
 could land, and has no verdict: of the sections that had ended, every
-item passed but the `tool:` rows (shift slack of the partitions' chain
-ends, LVS wells); routing, DRC and the record have no result, and the own
+item passed (routing among them) but the `tool:` rows (shift slack of the
+partitions' chain ends, LVS wells, PHY input delays) and one miss of the
+design's own, clock-pin slew at TT of 67.4 ps against 60 ps at 4 register
+clock pins of one row clock in the counter array; DRC and the record have
+no result, and the own
 checks, hand-off views and pin-order check were not run on it. Until the top is signed off on the current RTL, the last
 top layout taken through sign-off remains that of commit 3ad45ce (the tenth pass, run
 newmarket_agg_signoff_9), which read SIGNOFF OPEN with every open item on
@@ -72,6 +75,9 @@ Open:
 - The top's sign-off on the current RTL, and with it its own checks,
   hand-off views and pin-order check; its layout of run
   newmarket_agg_signoff_13 is routed and through the final stage.
+- Clock-pin slew at TT at the top: 67.4 ps against 60 ps at 4 of 8,564
+  register clock pins, on one row clock of the counter array (run
+  newmarket_agg_signoff_13's sign-off, clocks section); not yet repaired.
 - The `isp_ready` paths into the ISP stage's registers miss the entry
   check of detailed routing (-37.1 ps at SS against -20 ps), and the flow
   routes on; they are met on the routed wires after the final stage's
